@@ -427,7 +427,7 @@ therefore 236.358 x 157.680 um in a die of 240.678 x 162.000 um (flow/floorplan.
      - Orientation
    * - parent array
      - north edge, east end, 166.6 um long
-     - turned by 90 degrees, pins facing south onto the union-find
+     - turned by 90 degrees, pins facing south onto the union-find, with its signal pins on M5 (see below)
    * - hash banks 0 to 3
      - north-west, two columns of two
      - mirrored so that the pins of the two columns face each other across the key compare
@@ -441,13 +441,18 @@ the west edge and ``lbl_*`` pins on the east edge, both on M4. The ring, scan, t
 south edge on M5, and ``clk`` at the mouth of the point-store channel nearest the middle of the south edge.
 Signals route on M1 to M7. M8 and M9 carry power only.
 
+Turned, the parent array's M4 pins face south while M4 runs east-west, and the router reaches none of them
+(runs/route_parent_access.rst). Every stage of the flow therefore reads a copy of the array's abstract in which the
+92 signal pins lie on M5 at the same places and sizes (flow/turned_lef.py), and sign-off compares the layout with
+that copy. The pins of the real macro are on M4, so this holds for the fake SRAM of this kit only.
+
 Power grid and bumps
 --------------------
 
 Supply enters from bumps on a 50 um array over the block, five columns by three rows, with VDD and VSS alternating
-by column, so that each 16 um M9 strap runs through the pads of its own rail. Each bump is a 16 um square M9 pad
-of its rail, and the bump map (site, net, size) is written by flow/bumps.py. The grid is built down from the
-pads.
+by column, so that the M9 of each column carries one rail. The deck allows M9 no wider than 2 um, so each column
+is a group of nine 1.8 um strips on a 2.84 um pitch, 24.52 um across, and a bump's 16 um pad is the part of the
+group under it. The bump map (site, net, size) is written by flow/bumps.py. The grid is built down from the bumps.
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +463,7 @@ pads.
      - Pitch of a VDD and VSS pair (um)
    * - M9
      - vertical
-     - 16, through the bump columns
+     - nine strips of 1.8 on a 2.84 pitch, through the bump columns
      - 100
    * - M8
      - horizontal

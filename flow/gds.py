@@ -10,6 +10,7 @@ parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS with th
 parser.add_argument("def_file")
 parser.add_argument("gds_file")
 parser.add_argument("--top", default="vxc")
+parser.add_argument("--macro-lef", action="append", default=[], help="abstract of each SRAM, as the layout was made with")
 arguments = parser.parse_args()
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
@@ -26,7 +27,7 @@ options = technology.load_layout_options
 # here by its full path.
 lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lef_files += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in vts]
-lef_files += [os.path.join(platform, "lef", f"{macro}.lef") for macro in macros]
+lef_files += arguments.macro_lef
 options.lefdef_config.lef_files = lef_files
 
 layout = db.Layout()

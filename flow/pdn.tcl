@@ -18,10 +18,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid; M9 straps run through the bump columns at the pad width
+# core grid
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($micron)}]
-set pad_size [lindex $bumps 0 4]
 set first_column [lindex $bumps 0 1]
 set column_pitch [expr {[lindex $bumps 1 1] - $first_column}]
 
@@ -32,9 +31,18 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width $pad_size -spacing [expr {$column_pitch - $pad_size}] \
-  -pitch [expr {2 * $column_pitch}] -offset [expr {$first_column - $pad_size / 2 - $core_left}] \
-  -starts_with POWER
+
+# The deck allows M9 no wider than 2 um, so each bump column is a group of nine 1.8 um strips,
+# 24.5 um across, and the 16 um pad of a bump is the strips under it.
+set strip_width 1.8
+set strip_pitch 2.84
+set strip_count 9
+set group_width [expr {($strip_count - 1) * $strip_pitch + $strip_width}]
+for {set strip 0} {$strip < $strip_count} {incr strip} {
+  set offset [expr {$first_column - $group_width / 2 + $strip * $strip_pitch - $core_left}]
+  add_pdn_stripe -grid core -layer M9 -width $strip_width -spacing [expr {$column_pitch - $strip_width}] \
+    -pitch [expr {2 * $column_pitch}] -offset $offset -starts_with POWER
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -52,22 +60,18 @@ add_pdn_connect -grid turned_macros -layers {M4 M6}
 
 pdngen
 
-# bump pads on M9, and the M8 straps under each pad as its sources
+# the M8 straps under each bump pad are its sources
 set m8 [[ord::get_db_tech] findLayer M8]
-set m9 [[ord::get_db_tech] findLayer M9]
 set sources [open $build/floorplan/vxc_sources.csv w]
 puts $sources "site,net,layer,x_um,y_um"
 foreach bump $bumps {
   lassign $bump site x y net size
   set net_object [$block findNet $net]
-  set wire [lindex [$net_object getSWires] 0]
   set half [expr {$size / 2}]
   set x_low [expr {round(($x - $half) * $micron)}]
   set y_low [expr {round(($y - $half) * $micron)}]
   set x_high [expr {round(($x + $half) * $micron)}]
   set y_high [expr {round(($y + $half) * $micron)}]
-  odb::dbSBox_create $wire $m9 $x_low $y_low $x_high $y_high STRIPE
-
   foreach strap_wire [$net_object getSWires] {
     foreach box [$strap_wire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $m8} {

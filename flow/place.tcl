@@ -1,9 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-set step global
-if {[info exists ::env(PLACE_STEP)]} {
-  set step $::env(PLACE_STEP)
-}
 set sdc $root/constraints/vxc_func.sdc
 if {[info exists ::env(VXC_SDC)]} {
   set sdc $::env(VXC_SDC)
@@ -30,25 +26,26 @@ proc macro_pins {unit master pin} {
   return $pins
 }
 
-if {$step eq "global"} {
-  read_db $build/floorplan/vxc_floorplan.odb
-  read_sdc $sdc
-  set_estimates
-  set_dont_use $dont_use
-  set_routing_layers -signal M2-M7 -clock M4-M7
-
-  global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
-
-  # the timing-driven passes add buffers with no supply connection
-  global_connect
-  write_stage $build/place/vxc_place_global.odb
-  exit
-}
-
 read_db $build/place/vxc_place_global.odb
 read_sdc $sdc
 set_estimates
 set_dont_use $dont_use
+
+# port buffers
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# buffer_ports passes over inputs under case analysis (scan_en, test_mode), which get theirs here
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+  if {[$bterm getName] in {clk ring_clk}} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  if {[llength $loads] == 0} continue
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName]
+  puts "port [$bterm getName] buffered by insert_buffer"
+}
 
 # electrical repair and legal placement
 estimate_parasitics -placement
@@ -60,7 +57,6 @@ check_placement -verbose
 write_stage $build/place/vxc_place.odb
 
 # size and utilization
-set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set cells 0
 set taps 0

@@ -21,35 +21,6 @@ if {$step eq "global"} {
   read_sdc $root/constraints/vxc_func.sdc
   set_estimates
 
-  # The router leaves a macro pin by a wire along the pin layer, or by a via whose shapes stay
-  # inside the macro. The M4 pins on the south edge of the turned parent array allow neither, so
-  # the array takes a copy of its LEF with the signal pins on M5, at the same places and sizes.
-  set source [open $platform/lef/fakeram7_2048x39.lef]
-  set turned_lef $stage_dir/fakeram7_2048x39_turned.lef
-  set copy [open $turned_lef w]
-  set pin ""
-  while {[gets $source line] >= 0} {
-    if {[regexp {^\s*PIN (\S+)} $line -> name]} {
-      set pin $name
-    } elseif {[regexp {^\s*END (\S+)} $line -> name] && $name eq $pin} {
-      set pin ""
-    }
-    if {$pin ni {"" VDD VSS} && [string trim $line] eq "LAYER M4 ;"} {
-      set line [string map {M4 M5} $line]
-    }
-    puts $copy $line
-  }
-  close $source
-  close $copy
-  read_lef -library $turned_lef
-  set turned_master [[[ord::get_db] findLib fakeram7_2048x39_turned] findMaster fakeram7_2048x39]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram7_2048x39" && [$inst getOrient] in {R90 R270 MXR90 MYR90}} {
-      $inst swapMaster $turned_master
-      puts "[$inst getName] takes $turned_lef"
-    }
-  }
-
   # signals and clocks stay on M2 to M7, because M8 and M9 carry the grid
   set_routing_layers -signal M2-M7 -clock M4-M7
 

@@ -10,9 +10,15 @@ foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 set macro_masters {fakeram_256x64 fakeram7_2048x39}
-foreach master $macro_masters {
-  read_lef $platform/lef/$master.lef
+read_lef $platform/lef/fakeram_256x64.lef
+
+# The parent array lies turned, where its M4 pins face south along M4 and the router reaches
+# none of them, so it takes a copy of its abstract with the signal pins on M5.
+set turned_lef $build/macros/fakeram7_2048x39_turned.lef
+if {![file exists $turned_lef]} {
+  error "$turned_lef is missing; make writes it before the floorplan"
 }
+read_lef $turned_lef
 
 # liberty by corner
 define_corners ss tt ff

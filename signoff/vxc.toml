@@ -16,11 +16,11 @@ to_ns = "power_to_ns"
 name = "fakeram_256x64"
 
 # The parent array lies turned by 90 degrees, where its M4 pins face south while M4 runs east-west, and the
-# router reaches no pin of it (runs/route_parent_access.rst). The layout is made with a run-time copy of
-# its abstract whose signal pins sit on M5 at the same places, written by flow/route.tcl.
+# router reaches no pin of it (runs/route_parent_access.rst). The whole flow reads a copy of its abstract
+# whose signal pins sit on M5 at the same places, written by flow/turned_lef.py.
 [[macro]]
 name = "fakeram7_2048x39"
-lef = "build/vxc/route/fakeram7_2048x39_turned.lef"
+lef = "build/vxc/macros/fakeram7_2048x39_turned.lef"
 
 [[mode]]
 name = "func"
