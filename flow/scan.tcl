@@ -192,6 +192,61 @@ while {[llength $pending]} {
   odb::dbNet_destroy $net
 }
 
+# Placement buffered the tie-off for its thousands of scan inputs. The few constant inputs that
+# are left hang on that tree over long wires, so the tree is taken out and each of them gets a
+# tie cell of its own beside it.
+proc tie_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set buffer_output [$inst findITerm Y]
+    if {[string match BUF* [[$inst getMaster] getName]] && [llength [[$buffer_output getNet] getBTerms]] == 0} {
+      lappend ::tie_buffers $inst
+      lappend loads {*}[tie_loads [$buffer_output getNet]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set tie_masters {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match TIE* $master]} continue
+  set ::tie_buffers {}
+  set tie_net [[lindex [$inst getITerms] 0] getNet]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie_net [$iterm getNet]
+    }
+  }
+  set loads [tie_loads $tie_net]
+  foreach buffer $::tie_buffers {
+    set buffer_net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+  }
+  foreach load $loads {
+    if {[$load getNet] ne $tie_net} {
+      $load disconnect
+      $load connect $tie_net
+    }
+  }
+  puts "[$inst getName] ($master): [llength $loads] constant inputs, [llength $::tie_buffers] buffers removed"
+  dict set tie_masters $master 1
+}
+foreach master [dict keys $tie_masters] {
+  set port [expr {[string match TIEHI* $master] ? "H" : "L"}]
+  repair_tie_fanout -separation 0.5 $master/$port
+}
+
+# scan inputs now drive the first register of their chain, so each gets a port buffer
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[[$block findBTerm "scan_in\[$index\]"] getNet] getName]
+}
+
 # Electrical repair of the new scan nets. The functional constraints hold scan_en at 0, under
 # which repair_design leaves its 6,000 and more loads on one wire, so it is freed here to get a
 # buffer tree.
