@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count 4
 
-set route_dir $build/route
-if {[info exists ::env(ROUTE_DIR)]} {
-  set route_dir $::env(ROUTE_DIR)
+set eco_dir $build/eco
+if {[info exists ::env(ECO_DIR)]} {
+  set eco_dir $::env(ECO_DIR)
 }
 set final_dir $build/final
 if {[info exists ::env(FINAL_DIR)]} {
@@ -11,7 +11,7 @@ if {[info exists ::env(FINAL_DIR)]} {
 }
 file mkdir $final_dir
 
-read_db $route_dir/vxc_route.odb
+read_db $eco_dir/vxc_eco.odb
 
 # Fill every gap in the rows, in each threshold flavor, since a gap takes the flavor of its
 # neighbours. Decap is left out because it can short to routed M1.

@@ -1,37 +1,62 @@
 ROUTE_INPUT ?= build/vxc/cts/vxc_repair.odb
 ROUTE_DIR := build/vxc/route
+ECO_DIR := build/vxc/eco
 FINAL_DIR := build/vxc/final
 VIEWS_DIR := build/vxc/views
 ROUTE_OPENROAD := openroad -no_init -exit -threads 4
 PYTHON_EXE ?= python3
 
-STAGES += gds views
+STAGES += route eco final gds views
 
-.PHONY: route final gds views signoff
+.PHONY: route eco final gds views signoff
 
 route: $(ROUTE_DIR)/vxc_route.odb
+eco: $(ECO_DIR)/vxc_eco.odb
 final: $(FINAL_DIR)/vxc_final.odb
 gds: $(FINAL_DIR)/vxc_final.gds
 views: $(VIEWS_DIR)/vxc_ss.lib $(VIEWS_DIR)/vxc_ff.lib $(VIEWS_DIR)/vxc.v
 
-$(ROUTE_DIR)/vxc_groute.odb: $(ROUTE_INPUT) flow/route.tcl flow/setup.tcl constraints/vxc_func.sdc
+# each stage follows the content of its scripts and of the stamp of the stage before it
+$(ROUTE_DIR)/route.sha256: build/vxc/cts/repair.sha256 FORCE
+	$(call hash_stamp,$@,$< flow/route.tcl,true)
+
+$(ECO_DIR)/eco.sha256: $(ROUTE_DIR)/route.sha256 FORCE
+	$(call hash_stamp,$@,$< flow/eco.tcl,true)
+
+$(FINAL_DIR)/final.sha256: $(ECO_DIR)/eco.sha256 FORCE
+	$(call hash_stamp,$@,$< flow/final.tcl,true)
+
+$(FINAL_DIR)/gds.sha256: $(FINAL_DIR)/final.sha256 FORCE
+	$(call hash_stamp,$@,$< flow/gds.py,true)
+
+$(VIEWS_DIR)/views.sha256: $(FINAL_DIR)/final.sha256 FORCE
+	$(call hash_stamp,$@,$< flow/views.tcl,true)
+
+$(ROUTE_DIR)/vxc_groute.odb: $(ROUTE_DIR)/route.sha256 $(ROUTE_INPUT)
 	mkdir -p $(ROUTE_DIR)
-	ROUTE_STEP=global ROUTE_INPUT=$(abspath $<) $(ROUTE_OPENROAD) flow/route.tcl > $(ROUTE_DIR)/vxc_groute.log 2>&1 || \
+	ROUTE_STEP=global ROUTE_INPUT=$(abspath $(ROUTE_INPUT)) $(ROUTE_OPENROAD) flow/route.tcl > $(ROUTE_DIR)/vxc_groute.log 2>&1 || \
 	  { tail -20 $(ROUTE_DIR)/vxc_groute.log; exit 1; }
 
 $(ROUTE_DIR)/vxc_route.odb: $(ROUTE_DIR)/vxc_groute.odb
 	ROUTE_STEP=detail $(ROUTE_OPENROAD) flow/route.tcl > $(ROUTE_DIR)/vxc_route.log 2>&1 || \
 	  { tail -20 $(ROUTE_DIR)/vxc_route.log; exit 1; }
 
-$(FINAL_DIR)/vxc_final.odb: $(ROUTE_DIR)/vxc_route.odb flow/final.tcl
+# the last slew, capacitance and hold misses, repaired on the routed database
+$(ECO_DIR)/vxc_eco.odb: $(ECO_DIR)/eco.sha256 $(ROUTE_DIR)/vxc_route.odb
+	mkdir -p $(ECO_DIR)
+	$(ROUTE_OPENROAD) flow/eco.tcl > $(ECO_DIR)/vxc_eco.log 2>&1 || { tail -20 $(ECO_DIR)/vxc_eco.log; exit 1; }
+
+$(FINAL_DIR)/vxc_final.odb: $(FINAL_DIR)/final.sha256 $(ECO_DIR)/vxc_eco.odb
 	mkdir -p $(FINAL_DIR)
 	$(ROUTE_OPENROAD) flow/final.tcl > $(FINAL_DIR)/vxc_final.log 2>&1 || { tail -20 $(FINAL_DIR)/vxc_final.log; exit 1; }
 
-$(FINAL_DIR)/vxc_final.gds: $(FINAL_DIR)/vxc_final.odb flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(FINAL_DIR)/vxc_final.def $@ > $(FINAL_DIR)/vxc_gds.log 2>&1 || { tail -20 $(FINAL_DIR)/vxc_gds.log; exit 1; }
+$(FINAL_DIR)/vxc_final.gds: $(FINAL_DIR)/gds.sha256 $(FINAL_DIR)/vxc_final.odb
+	$(PYTHON_EXE) flow/gds.py $(FINAL_DIR)/vxc_final.def $@ \
+	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --macro-lef $(TURNED_LEF) \
+	  > $(FINAL_DIR)/vxc_gds.log 2>&1 || { tail -20 $(FINAL_DIR)/vxc_gds.log; exit 1; }
 
 # one session a corner
-$(VIEWS_DIR)/vxc_%.lib: $(FINAL_DIR)/vxc_final.odb flow/views.tcl constraints/vxc_func.sdc
+$(VIEWS_DIR)/vxc_%.lib: $(VIEWS_DIR)/views.sha256 $(FINAL_DIR)/vxc_final.odb
 	mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=$* $(ROUTE_OPENROAD) flow/views.tcl > $(VIEWS_DIR)/vxc_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/vxc_$*.log; exit 1; }
 
