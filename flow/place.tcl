@@ -34,17 +34,33 @@ set_dont_use $dont_use
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
-# buffer_ports passes over inputs under case analysis (scan_en, test_mode), which get theirs here
+# Inputs under case analysis (scan_en, test_mode) are passed over by buffer_ports, and insert_buffer
+# crashes on this flat database, so those get a buffer here. So do the scan inputs, which drive
+# nothing until the scan stage connects each buffer to the first register of its chain.
 set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
+  set name [$bterm getName]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
-  if {[$bterm getName] in {clk ring_clk}} continue
+  if {$name in {clk ring_clk}} continue
   set loads [$net getITerms]
+  if {[llength $loads] == 0 && ![string match scan_in* $name]} continue
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-  if {[llength $loads] == 0} continue
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName]
-  puts "port [$bterm getName] buffered by insert_buffer"
+
+  set base [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $port_buffer input_buffer_$base]
+  set buffered [odb::dbNet_create $block ${base}_buffered]
+  foreach load $loads {
+    $load disconnect
+    $load connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set pin [$bterm getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  puts "port $name: buffer [$buffer getName]"
 }
 
 # electrical repair and legal placement

@@ -130,6 +130,11 @@ puts $file "chain,clock,registers,inversions,length_um,first,last"
 set index 0
 foreach chain $chains {
   set source_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set port_loads [$source_net getITerms]
+  if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    error "scan_in\[$index\] has no port buffer"
+  }
+  set source_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
   foreach name $chain {
     set scan_input [[$block findInst $name] findITerm SI]
     set tie [$scan_input getNet]
@@ -240,11 +245,6 @@ foreach inst [$block getInsts] {
 foreach master [dict keys $tie_masters] {
   set port [expr {[string match TIEHI* $master] ? "H" : "L"}]
   repair_tie_fanout -separation 0.5 $master/$port
-}
-
-# scan inputs now drive the first register of their chain, so each gets a port buffer
-for {set index 0} {$index < [llength $chains]} {incr index} {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[[$block findBTerm "scan_in\[$index\]"] getNet] getName]
 }
 
 # Electrical repair of the new scan nets. The functional constraints hold scan_en at 0, under
