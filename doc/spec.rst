@@ -451,7 +451,7 @@ Power grid and bumps
 
 Supply enters from bumps on a 50 um array over the block, five columns by three rows, with VDD and VSS alternating
 by column, so that the M9 of each column carries one rail. The deck allows M9 no wider than 2 um, so each column
-is a group of nine 1.8 um strips on a 2.84 um pitch, 24.52 um across, and a bump's 16 um pad is the part of the
+is a group of nine 1.8 um strips on a 4 um pitch, 33.8 um across, and a bump's 16 um pad is the part of the
 group under it. The bump map (site, net, size) is written by flow/bumps.py. The grid is built down from the bumps.
 
 .. list-table::
@@ -463,7 +463,7 @@ group under it. The bump map (site, net, size) is written by flow/bumps.py. The 
      - Pitch of a VDD and VSS pair (um)
    * - M9
      - vertical
-     - nine strips of 1.8 on a 2.84 pitch, through the bump columns
+     - nine strips of 1.8 on a 4.0 pitch, through the bump columns
      - 100
    * - M8
      - horizontal

@@ -33,9 +33,10 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 
 # The deck allows M9 no wider than 2 um, so each bump column is a group of nine 1.8 um strips,
-# 24.5 um across, and the 16 um pad of a bump is the strips under it.
+# 33.8 um across, and the 16 um pad of a bump is the strips under it. pdngen drops every other
+# strip of a group at pitches up to 3.6 um, so the pitch is 4 um.
 set strip_width 1.8
-set strip_pitch 2.84
+set strip_pitch 4.0
 set strip_count 9
 set group_width [expr {($strip_count - 1) * $strip_pitch + $strip_width}]
 for {set strip 0} {$strip < $strip_count} {incr strip} {
