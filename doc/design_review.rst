@@ -60,9 +60,11 @@ Findings on the plan
        against the 2.4% limit at the workload.
      - serious
      - The grid is sized from the bumps down: pads of at least 16 um, wide M9, M8 near maximum width, every
-       strap crossing under a pad as a source, full strap density over the lanes.
+       strap crossing under a pad as a source, full strap density over the lanes. The deck limits M9 to 2 um,
+       so each bump column is nine 1.8 um strips, 33.8 um across.
      - static IR estimate on the placed database (runs/place_lanes6.rst, 5.4% with a uniform activity, a
-       miss); sign-off ``ir`` (not yet run)
+       miss); sign-off ``ir`` 1.995% on the first routed database with solid 16 um M9 (runs/signoff_first.rst);
+       the strips are not yet measured at sign-off (runs/signoff_fixes.rst)
    * - R7
      - The window from last input to first label averages below the peak, so a layout reading 2.35% there
        reads over 3% at 1.25 times the true peak.

@@ -8,3 +8,5 @@ route,-1.041,-286.055,-0.118,0,0,8581,route_first.rst
 repair,0.0176,0,0.010,,,7981,cts_first.rst
 route,-0.028,-0.546,-0.019,0,0,8018,route_tree_first.rst
 final,0.0319,0,0.0012,0,0,7981,signoff_first.rst
+place,0.0425,0,,,,7774,signoff_fixes.rst
+repair,0.0157,0,0.010,,,7941,signoff_fixes.rst

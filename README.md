@@ -17,6 +17,10 @@ the lanes (blue) in the middle, and the 16 um bump pads (orange outlines) on the
 commit df912ea) gives SIGNOFF FAIL on four items, listed in signoff/pending: the M9 width rule at the bump pads,
 the abstract of the turned parent array, slew on 39 to 42 data pins with no repair after routing, and 13 unbuffered
 ports. Timing, hold, clocks, IR drop, equivalence, gate-level simulation, crossings, LVS and routing pass.
+The flow has since been changed for each of the four (runs/signoff_fixes.rst): one tie cell for each constant
+input and an ECO stage after routing, buffers at every port, one abstract of the parent array from the first
+stage on, and M9 built from 1.8 um strips. The changed flow has been run through the tree and hold repair, not
+yet through routing and sign-off, so the four items stay open.
 The RTL is frozen at commit 0a12e6e with the outline below; later RTL changes need a reason from a report, a
 review or a failing test.
 
@@ -51,7 +55,7 @@ module and the ORFS ASAP7 platform at `$FLOW_HOME`.
 | `make ci` | the test command: unit benches, `signoff run --only lock,design,bench`, the flow through global placement with its checks, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | the ten top-level testbench runs |
 | `make unit` | the unit benches |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under `build/vxc/` |
+| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make repair`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the flow stages, each saving its database under `build/vxc/`; a stage is redone when the content of its scripts or of an earlier stage's inputs changes |
 | `make signoff` | every stage to GDS, then the sign-off command and the project's own checks |
 | `make cases` | regenerates the testbench's case files from the reference model |
 
