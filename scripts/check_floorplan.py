@@ -41,7 +41,7 @@ def on_grid(value, pitch, offset):
 def check_settings():
     with open(os.path.join(FLOW, "floorplan.tcl")) as handle:
         floorplan = handle.read()
-    with open(os.path.join(FLOW, "place.tcl")) as handle:
+    with open(os.path.join(FLOW, "place_global.tcl")) as handle:
         place = handle.read()
     wanted = {
         "set utilization": f"set utilization {UTILIZATION}",
@@ -53,7 +53,7 @@ def check_settings():
         if line not in floorplan:
             fail(f"flow/floorplan.tcl does not say '{line}'")
     if "set_routing_layers -signal M2-M7" not in place:
-        fail("flow/place.tcl does not keep signals on M2 to M7")
+        fail("flow/place_global.tcl does not keep signals on M2 to M7")
 
 
 def main():
