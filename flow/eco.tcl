@@ -48,39 +48,27 @@ if {![violations]} {
   exit
 }
 
-# instance places before the repair, to find the nets whose pins move
 set block [ord::get_db_block]
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
-}
-
 global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin 5 -max_utilization 70
 detailed_placement
 check_placement -verbose
 
-# every net on a new or moved instance is routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
+# A detailed_route over the old wires of the touched nets alone left 1.4 million violations and then
+# crashed (runs/signoff_fixes.rst). The global routes are updated incrementally, every signal and clock
+# wire is taken out, and the whole layout is routed again from the guides.
+global_route -end_incremental -congestion_report_file $eco_dir/vxc_eco_congestion.rpt
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "[dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $eco_dir/vxc_eco_congestion.rpt
+puts "$rerouted nets routed again"
 detailed_route -output_drc $eco_dir/vxc_eco_drc.rpt -verbose 1
 check_antennas -report_file $eco_dir/vxc_eco_antennas.rpt
 

@@ -32,9 +32,25 @@ buffers, and runs ``repair_tie_fanout``, which gives each one a tie cell beside 
 
 A new ECO stage (flow/eco.tcl, ``make eco``) follows detailed routing. It extracts the routed layout and, if any
 slew, capacitance, setup or hold miss is left, runs ``repair_design`` and hold repair, legalizes, reroutes the
-touched nets incrementally and writes the patched database. With nothing to repair it passes the database on. A
-reading of the first final database in OpenROAD with its own extraction found 42 slew misses and a worst hold
-slack of -1.1 ps at FF, where sign-off read +1.2 ps, so the stage has work on that database. It has not run yet.
+touched nets and writes the patched database. With nothing to repair it passes the database on.
+
+The stage was tried on the first routed database (``ROUTE_DIR`` pointing at it, 4 threads). Its extraction found
+42 slew misses and a worst hold slack of -1.1 ps at FF, where sign-off had read +1.2 ps. ``repair_design`` saw
+only one of the 42 misses, because the tie-off net has no driver arc, and inserted one buffer. Hold repair
+inserted 11 buffers for 8 endpoints. The first version of the stage then destroyed the wires of the 24 touched
+nets and ran ``detailed_route`` on the rest of the old wiring. The router went through its whole first iteration
+over the die and ended it with 1.4 million violations and connectivity breaks on hundreds of untouched nets:
+
+.. code-block:: text
+
+   Completing 100% with 1418844 violations.
+   elapsed time = 00:15:58, memory = 27092.12 (MB).
+   Error: checkConnectivity break, net ring_in_data[20]
+
+and stopped with signal 11. The stage now takes out every signal and clock wire after the incremental global
+route and routes the whole layout again from the guides, which costs about as much as the first detailed route
+(50 minutes at 4 threads). That version has not run yet. So the slew fix rests on the scan stage, and the ECO
+stage serves the hold and slew misses that extraction finds on other nets.
 
 Unbuffered ports
 ----------------
@@ -101,12 +117,21 @@ pitch change.
      - 5.41% / 5.31%
      - 5.91% / 5.89%
 
+The nine-strip flow placed exactly as the five-strip one (52,321 cells, +42.5 ps), and its IR estimate
+(``make ir-estimate``) reads 5.75% on VDD and 5.65% on VSS. The estimate feeds each bump through a 1.6 um
+square on the top layer at the bump's centre, which now lands on the middle strip of the group only, so part of
+the rise over the solid pads is probably the estimate's and not the grid's. Sign-off feeds the M8 straps under
+each pad (signoff/vxc_sources.toml) and will give the figure that counts.
+
 The worst path after placement is the same in both, the ``clk`` to ``ring_clk`` crossing bound from
 ``u_ring_cdc.status_request_reg``.
 
 Not run
 -------
 
-The nine-strip flow was started from the floorplan and had not reached detailed routing when this record was
-written. Routing, the ECO stage, fill, GDS, the hand-off views, ``signoff run`` and the project's scan shift and
+The nine-strip flow was started from the floorplan and was in detailed routing when this record was written.
+Its global route had no overflow (13.0% of the M2 to M7 resources used) and read -20.7 ps of setup (TNS
+-347.8 ps) and +4.9 ps of hold with global-route parasitics. The global route of the first flow read -18.8 ps
+(TNS -160.2 ps) and +4.7 ps, and that flow's routed database signed off at +31.9 ps of setup and +1.2 ps of hold
+(runs/signoff_first.rst). Routing, the ECO stage, fill, GDS, the hand-off views, ``signoff run`` and the project's scan shift and
 reset simulations have not run on the changed flow. The sign-off IR figure with nine strips a column is not known.
