@@ -123,6 +123,9 @@ square on the top layer at the bump's centre, which now lands on the middle stri
 the rise over the solid pads is probably the estimate's and not the grid's. Sign-off feeds the M8 straps under
 each pad (signoff/vxc_sources.toml) and will give the figure that counts.
 
+The tree and repair stages of the nine-strip flow gave the same figures as the five-strip run in the table, and
+``make check-clock-insertion`` on its repaired database read 324.6 ps at SS, SRAM clock pins included (limit 350).
+
 The worst path after placement is the same in both, the ``clk`` to ``ring_clk`` crossing bound from
 ``u_ring_cdc.status_request_reg``.
 
