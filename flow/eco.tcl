@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
-set_thread_count 4
+# pinned, so that a rerun routes and repairs the same way
+set_thread_count 8
 
 set route_dir $build/route
 if {[info exists ::env(ROUTE_DIR)]} {

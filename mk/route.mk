@@ -3,7 +3,8 @@ ROUTE_DIR := build/vxc/route
 ECO_DIR := build/vxc/eco
 FINAL_DIR := build/vxc/final
 VIEWS_DIR := build/vxc/views
-ROUTE_OPENROAD := openroad -no_init -exit -threads 4
+# each script pins its own thread count
+ROUTE_OPENROAD := openroad -no_init -exit
 PYTHON_EXE ?= python3
 
 STAGES += route eco final gds views
