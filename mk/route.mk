@@ -77,7 +77,7 @@ SIGNOFF_CHECKS := \
 signoff: gds views
 	mkdir -p build/signoff_checks
 	@failed=0; \
-	  signoff run signoff/vxc.toml --record || failed=1; \
+	  signoff run signoff/vxc.toml --record -j 12 || failed=1; \
 	  for check in $(SIGNOFF_CHECKS); do \
 	    set -- $$check; name=$$1; shift; \
 	    if "$$@" > build/signoff_checks/$$name.log 2>&1; then result=pass; else result=FAIL; failed=1; fi; \
