@@ -42,10 +42,12 @@ $(ROUTE_DIR)/vxc_route.odb: $(ROUTE_DIR)/vxc_groute.odb
 	ROUTE_STEP=detail $(ROUTE_OPENROAD) flow/route.tcl > $(ROUTE_DIR)/vxc_route.log 2>&1 || \
 	  { tail -20 $(ROUTE_DIR)/vxc_route.log; exit 1; }
 
-# the last slew, capacitance and hold misses, repaired on the routed database
+# the last slew, capacitance and hold misses, repaired on the routed database: shift-mode hold first, then
+# the functional mode, whose session routes the layout again
 $(ECO_DIR)/vxc_eco.odb: $(ECO_DIR)/eco.sha256 $(ROUTE_DIR)/vxc_route.odb
 	mkdir -p $(ECO_DIR)
-	$(ROUTE_OPENROAD) flow/eco.tcl > $(ECO_DIR)/vxc_eco.log 2>&1 || { tail -20 $(ECO_DIR)/vxc_eco.log; exit 1; }
+	ECO_MODE=shift $(ROUTE_OPENROAD) flow/eco.tcl > $(ECO_DIR)/vxc_eco_shift.log 2>&1 || { tail -20 $(ECO_DIR)/vxc_eco_shift.log; exit 1; }
+	ECO_MODE=func $(ROUTE_OPENROAD) flow/eco.tcl > $(ECO_DIR)/vxc_eco.log 2>&1 || { tail -20 $(ECO_DIR)/vxc_eco.log; exit 1; }
 
 $(FINAL_DIR)/vxc_final.odb: $(FINAL_DIR)/final.sha256 $(ECO_DIR)/vxc_eco.odb
 	mkdir -p $(FINAL_DIR)
