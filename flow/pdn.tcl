@@ -28,9 +28,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The VSS columns lie 50 um in from the west and east edges, so the ground current of the edge cells runs up
+# to 50 um sideways on M8 and M6. M6 pairs every 2.7 um and M8 straps of 1.7 um, at the deck's 1 um spacing
+# for wide M8, took the static VSS drop from 2.17% to 1.86% on the routed layout (runs/signoff_second.rst).
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 1.0
 
 # The deck allows M9 no wider than 2 um, so each bump column is a group of nine 1.8 um strips,
 # 33.8 um across, and the 16 um pad of a bump is the strips under it. pdngen drops every other
