@@ -64,7 +64,9 @@ Findings on the plan
        so each bump column is nine 1.8 um strips, 33.8 um across.
      - static IR estimate on the placed database (runs/place_lanes6.rst, 5.4% with a uniform activity, a
        miss); sign-off ``ir`` 1.995% on the first routed database with solid 16 um M9 (runs/signoff_first.rst);
-       the strips are not yet measured at sign-off (runs/signoff_fixes.rst)
+       with the strips, VDD 1.58% and VSS 2.17%, over the 2.0% goal of the power window
+       (runs/signoff_second.rst); M6 pairs every 2.7 um and 1.7 um M8 read 1.86% on that layout, not yet
+       signed off
    * - R7
      - The window from last input to first label averages below the peak, so a layout reading 2.35% there
        reads over 3% at 1.25 times the true peak.
@@ -105,7 +107,8 @@ Findings on the plan
      - moderate
      - The synchronized reset is ORed into every clock gate's enable. The minimum reset length covers the gated
        registers.
-     - ``test=directed`` (idle reset from non-zero state); sign-off ``gatesim`` (not yet run)
+     - ``test=directed`` (idle reset from non-zero state); sign-off ``gatesim``, passed in the first and second
+       sign-off runs (runs/signoff_first.rst, runs/signoff_second.rst)
    * - R13
      - ``rst_n`` falls 300 ps after an edge with ``pt_tvalid`` and ``pt_tready`` high, and the point is retired
        by the source but dropped by the reset.
@@ -134,12 +137,14 @@ Findings on the plan
      - moderate
      - None in the limits. The command's latency figure counts registers only, so a project script measures
        the insertion delay with the 13 SRAM clock pins at the slow corner.
-     - project script on the clock tree and final layouts (not yet run)
+     - scripts/clock_insertion.tcl: 324.6 ps on the repaired database (runs/cts_first.rst), 309.4 ps largest and
+       284.5 ps mean on the final database of the second sign-off run (runs/signoff_second.rst)
    * - R18
      - About 940 SRAM inputs need up to five hold buffers each, which moves the placed count by up to 4,700.
      - moderate
      - Hold buffers are counted in the placed estimate.
-     - cell count after the clock tree and hold repair (not yet run)
+     - cell count after the clock tree and hold repair: 54,287 (runs/signoff_fixes.rst); 54,296 on the final
+       database of the second sign-off run, ECO hold buffers included (runs/signoff_second.rst)
 
 Findings on the specification
 -----------------------------

@@ -10,3 +10,5 @@ route,-0.028,-0.546,-0.019,0,0,8018,route_tree_first.rst
 final,0.0319,0,0.0012,0,0,7981,signoff_first.rst
 place,0.0425,0,,,,7774,signoff_fixes.rst
 repair,0.0157,0,0.010,,,7941,signoff_fixes.rst
+route,-0.0207,-0.3478,0.0049,0,0,7941,signoff_second.rst
+final,0.0291,0,-0.0074,0,0,7942,signoff_second.rst

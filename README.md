@@ -9,18 +9,18 @@ size. The block is built flat in ASAP7 at 1.125 GHz (888 ps) with 13 SRAM macros
 
 ![placed layout](doc/vxc_layout.png)
 
-The picture shows the routed database (`make picture`), fill left out: the four hash banks at the north-west,
-the parent array along the north edge, the eight point-store banks along the south edge with their channels,
-the lanes (blue) in the middle, and the 16 um bump pads (orange outlines) on the 50 um array.
+The picture shows the routed database of the second sign-off run (`make picture`), fill left out: the four hash
+banks at the north-west, the parent array along the north edge, the eight point-store banks along the south edge
+with their channels, and the lanes (blue) in the middle.
 
-**Status: not signed off.** The first full sign-off run on the routed database (runs/signoff_first.rst,
-commit df912ea) gives SIGNOFF FAIL on four items, listed in signoff/pending: the M9 width rule at the bump pads,
-the abstract of the turned parent array, slew on 39 to 42 data pins with no repair after routing, and 13 unbuffered
-ports. Timing, hold, clocks, IR drop, equivalence, gate-level simulation, crossings, LVS and routing pass.
-The flow has since been changed for each of the four (runs/signoff_fixes.rst): one tie cell for each constant
-input and an ECO stage after routing, buffers at every port, one abstract of the parent array from the first
-stage on, and M9 built from 1.8 um strips. The changed flow has been run through the tree and hold repair, not
-yet through routing and sign-off, so the four items stay open.
+**Status: not signed off.** The second full sign-off run (runs/signoff_second.rst, commit 3a2a1e4) gives
+SIGNOFF FAIL on two items, listed in signoff/pending: hold in shift mode on one path, from `rst_n` to the core
+reset synchronizer (-7.4 ps at FF), and the static VSS drop of 2.17% against the 2.0% goal of the power window
+(the 2.4% limit holds). The four failures of the first run (runs/signoff_first.rst) are closed. Every other
+group passes, and so do the project's scan shift, reset, clock insertion, SLVT and floorplan checks. The flow
+has since been changed for both items: the ECO stage repairs shift-mode hold in a session of its own, and the
+grid pairs M6 straps every 2.7 um and widens M8 to 1.7 um, which read 1.86% on the same layout. Those changes
+have not yet been through a sign-off run.
 The RTL is frozen at commit 0a12e6e with the outline below; later RTL changes need a reason from a report, a
 review or a failing test.
 
@@ -28,21 +28,21 @@ review or a failing test.
 |---|---|
 | die | 240.678 x 162.000 um (38,990 um2) |
 | core | 236.358 x 157.680 um |
-| utilization after routing | 53.5% (cells, taps and macros) |
+| utilization after routing | 53.4% (cells, taps and macros, second sign-off run) |
 
 ## Targets
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Setup and hold | closed in both modes, on both clocks | setup +31.9 ps, hold +1.2 ps, worst over `func` and `shift` at SS, TT and FF | runs/signoff_first.rst |
-| Point input delay | 355 ps | met (sign-off `sdc` and `slack`) | runs/signoff_first.rst |
-| Label output delay | 445 ps | met (sign-off `sdc` and `slack`) | runs/signoff_first.rst |
-| Ring input and output delay | 2.25 ns in both modes | met (sign-off `sdc` and `slack`) | runs/signoff_first.rst |
-| Core clock insertion delay | at most 350 ps, SRAMs included | 324.6 ps at SS on the repaired database (scripts/clock_insertion.tcl); sign-off latency 263.7 ps on the routed one | runs/cts_first.rst |
-| SLVT share | at most 32% of instances | 1.3% (scripts/check_slvt.py, repaired database) | runs/cts_first.rst |
-| Static IR drop | 3% at 1.25 times the peak (2.4%, and 2.0% for the power window) | 1.995% in the workload's window (estimate: SRAM power from the specification) | runs/signoff_first.rst |
-| Lane occupancy, dense tile | at least 70% | 75.9% (`test=workload`) | runs/signoff_first.rst |
-| Placed cells | about 50,000 | 54,312 after the tree and hold repair | runs/signoff_first.rst |
+| Setup and hold | closed in both modes, on both clocks | setup +29.1 ps; hold +4.4 ps in `func`, -7.4 ps in `shift` (one path, a miss); worst at SS, TT and FF | runs/signoff_second.rst |
+| Point input delay | 355 ps | met (sign-off `sdc` and `slack`) | runs/signoff_second.rst |
+| Label output delay | 445 ps | met (sign-off `sdc` and `slack`) | runs/signoff_second.rst |
+| Ring input and output delay | 2.25 ns in both modes | met (sign-off `sdc` and `slack`) | runs/signoff_second.rst |
+| Core clock insertion delay | at most 350 ps, SRAMs included | 309.4 ps largest, 284.5 ps mean, at SS on the final database (scripts/clock_insertion.tcl) | runs/signoff_second.rst |
+| SLVT share | at most 32% of instances | 1.3% (scripts/check_slvt.py, final database) | runs/signoff_second.rst |
+| Static IR drop | 3% at 1.25 times the peak (2.4%, and 2.0% for the power window) | VDD 1.58%, VSS 2.17% in the workload's window, a miss of the 2.0% goal (estimate: SRAM power from the specification) | runs/signoff_second.rst |
+| Lane occupancy, dense tile | at least 70% | 75.9% (`test=workload`) | runs/signoff_second.rst |
+| Placed cells | about 50,000 | 54,296 on the final database, fill and taps not counted | runs/signoff_second.rst |
 
 ## Use
 
@@ -71,4 +71,4 @@ Known weaknesses: the load rate falls to 0.50 point per cycle when every slot wr
 unit and top-level benches leave a few mutants of the default draw alive that change nothing at the ports (an
 unused fourth write-queue entry, power-only clock-gate enables, a one-cycle label latency); the kit's fast-corner
 views of some XOR, XNOR and half-adder cells lack arcs that the slow views have (STA-1111). The project's scan
-shift and reset simulations passed on the previous routed netlist and were not rerun on this one.
+shift and reset simulations passed on the final netlist of the second sign-off run.
