@@ -96,56 +96,7 @@ if {![violations] && !$shift_changed} {
   exit
 }
 
-# The resizer does not read the extracted parasitics. With no estimate of its own it judged slew on
-# wire-load models and found 2 of 6 misses; on the global routes it put the worst net 110 ps under its
-# extracted slew (runs/signoff_second.rst). So the drivers of the nets that miss on the extracted wires
-# are sized up first, and the resizer then works on the global routes.
-proc upsize_slew_drivers {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set done {}
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-    set net [get_nets -of_objects [get_pins $pin_name]]
-    set driver [get_pins -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1} {
-      puts "slew: no single driver on [get_full_name $net]"
-      continue
-    }
-    set inst [[sta::sta_to_db_pin $driver] getInst]
-    set inst_name [$inst getName]
-    if {$inst_name in $done} continue
-    lappend done $inst_name
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.+?x)([0-9p]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> stem drive flag suffix]} {
-      puts "slew: $inst_name ($master) has no drive strength in its name"
-      continue
-    }
-    set own [string map {p .} $drive]
-    set best ""
-    foreach cell [get_lib_cells */${stem}*${suffix}] {
-      set name [get_name $cell]
-      if {![regexp {^(.+?x)([0-9p]+)(f?)(_ASAP7_75t_[A-Z]+)$} $name -> other_stem other_drive other_flag]} continue
-      if {$other_stem ne $stem || $other_flag ne $flag} continue
-      set value [string map {p .} $other_drive]
-      if {$value > $own && ($best eq "" || $value < [lindex $best 1])} {
-        set best [list $name $value]
-      }
-    }
-    if {$best eq ""} {
-      puts "slew: $inst_name ($master) has no larger drive"
-      continue
-    }
-    replace_cell $inst_name [lindex $best 0]
-    puts "slew: $inst_name $master -> [lindex $best 0], for $pin_name"
-  }
-  return [llength $done]
-}
-
 global_route -start_incremental
-puts "[upsize_slew_drivers] drivers sized up for slew"
-estimate_parasitics -global_routing
 repair_design
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 detailed_placement
