@@ -65,8 +65,8 @@ Findings on the plan
      - static IR estimate on the placed database (runs/place_lanes6.rst, 5.4% with a uniform activity, a
        miss); sign-off ``ir`` 1.995% on the first routed database with solid 16 um M9 (runs/signoff_first.rst);
        with the strips, VDD 1.58% and VSS 2.17%, over the 2.0% goal of the power window
-       (runs/signoff_second.rst); M6 pairs every 2.7 um and 1.7 um M8 read 1.86% on that layout, not yet
-       signed off
+       (runs/signoff_second.rst); with M6 pairs every 2.7 um and 1.7 um M8, VDD 1.42% and VSS 1.86%, within
+       the goal (runs/signoff_third.rst)
    * - R7
      - The window from last input to first label averages below the peak, so a layout reading 2.35% there
        reads over 3% at 1.25 times the true peak.

@@ -491,7 +491,8 @@ flow/power_sources.py). The upright SRAMs are reached from M5 through M4-M5 vias
 M4 stripes from M6 through stacked vias. The static drop limit is 3% per rail at 1.25 times the peak workload,
 which is 2.4% at the workload, and 2.0% in the power window of the workload run (see Throughput). The VSS
 columns stand 50 um in from the west and east edges, so the edge cells' ground current runs sideways on M8 and
-M6; the M6 pairs every 2.7 um and the 1.7 um M8 serve that path (runs/signoff_second.rst).
+M6; the M6 pairs every 2.7 um and the 1.7 um M8 serve that path (runs/signoff_second.rst,
+runs/signoff_third.rst).
 
 Unit contracts
 --------------

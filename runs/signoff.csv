@@ -11,11 +11,11 @@ vxc,core_area_um2,37268.9
 vxc,die_area_um2,38989.8
 vxc,excepted_endpoints,344
 vxc,exceptions,14
-vxc,hold_slack_ns,-0.007351
+vxc,hold_slack_ns,-0.00505
 vxc,max_delays_ns,0.888
 vxc,period_ns,0.888
-vxc,power_mw,91.9602
-vxc,setup_slack_ns,0.02913
+vxc,power_mw,92.0144
+vxc,setup_slack_ns,0.027978
 vxc,synth_cells,56174
 vxc,timed_endpoints,27990
-vxc,wire_length_um,329862
+vxc,wire_length_um,331075
