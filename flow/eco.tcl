@@ -14,7 +14,8 @@ file mkdir $eco_dir
 
 # Two sessions, one a mode, since OpenSTA holds one SDC at a time here. The shift session runs first and
 # only repairs hold: it changes a few cells, so the functional session's extraction stays close. The
-# functional session then repairs slew, capacitance and hold, and routes the whole layout again.
+# functional session then sizes up the drivers of nets near the slew limit on the extracted wires, repairs slew,
+# capacitance and hold, and routes the whole layout again.
 set mode func
 if {[info exists ::env(ECO_MODE)]} {
   set mode $::env(ECO_MODE)
@@ -23,14 +24,6 @@ if {$mode eq "shift"} {
   read_db $route_dir/vxc_route.odb
 } else {
   read_db $eco_dir/vxc_eco_shift.odb
-}
-set ::clock_tree_built 1
-read_sdc $root/constraints/vxc_$mode.sdc
-if {$mode eq "shift"} {
-  # As in the repair stage: scan_en is left free, so that the scan and the functional inputs of every
-  # register are timed, and kept off the ring registers, where the crossing bound would apply.
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 set_estimates
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -46,6 +39,17 @@ foreach corner {ss tt ff} {
   read_spef -corner $corner $eco_dir/vxc_route_$mode.spef
 }
 
+# The SDC comes after the parasitics: its port delays follow the mean clock arrival that it measures when
+# read, and on estimated wires that picked a reference register 9 ps off sign-off's at FF (runs/signoff_third.rst).
+set ::clock_tree_built 1
+read_sdc $root/constraints/vxc_$mode.sdc
+if {$mode eq "shift"} {
+  # As in the repair stage: scan_en is left free, so that the scan and the functional inputs of every
+  # register are timed, and kept off the ring registers, where the crossing bound would apply.
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
+
 proc violations {} {
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
@@ -56,8 +60,14 @@ proc violations {} {
   return [expr {$slew + $capacitance > 0 || $setup < 0 || $hold < 0}]
 }
 
-# hold repair keeps this margin in ps, for the change that routing every net again brings
-set hold_margin 5
+# Hold repair keeps this margin in ps, for the change that routing every net again brings. Shift mode keeps
+# more: its repair comes before the functional session routes every net again, and the third layout's one
+# shift miss moved from -2.2 ps in this stage to -5.05 ps at sign-off (runs/signoff_third.rst).
+if {$mode eq "shift"} {
+  set hold_margin 10
+} else {
+  set hold_margin 5
+}
 
 set block [ord::get_db_block]
 if {$mode eq "shift"} {
@@ -88,15 +98,123 @@ puts "\nrouted database, func mode"
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# The resizer reads no extracted parasitics: judged on wire-load models, repair_design found 2 of 6 slew misses
+# on the third layout. Routing every net again then took one net from 243.7 ps to 340.5 ps (17.0 to 24.3 fF
+# of wire), so a net passes here only under 70% of the limit. The drivers of the rest are sized up on the
+# extracted wires, a step a round, before repair_design.
+set slew_share 0.7
+
+# pins of the slew report, as {pin limit slew}; a row that does not parse stops the stage
+proc slew_rows {violators} {
+  sta::redirect_string_begin
+  if {$violators} {
+    report_check_types -max_slew -violators
+  } else {
+    report_check_types -max_slew
+  }
+  set text [sta::redirect_string_end]
+  set rows {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [string match "Pin *" $line] || [string match "---*" $line]} continue
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+( \((VIOLATED|MET)\))?$} $line -> pin limit slew]} {
+      error "slew report line not understood: $line"
+    }
+    lappend rows [list $pin $limit $slew]
+  }
+  return $rows
+}
+
+# The next larger drive of a master of the same family and threshold, or else the same cell at the next
+# lower threshold (R, L, SL), or "".
+proc larger_drive {master} {
+  set pattern {^(.+?x)([0-9p]+)(f?)(_ASAP7_75t_)([A-Z]+)$}
+  if {![regexp $pattern $master -> stem drive flag infix vt]} {
+    return ""
+  }
+  set suffix $infix$vt
+  set own [string map {p .} $drive]
+  set best ""
+  foreach cell [get_lib_cells */${stem}*${suffix}] {
+    set name [get_name $cell]
+    if {![regexp $pattern $name -> other_stem other_drive other_flag]} continue
+    if {$other_stem ne $stem || $other_flag ne $flag} continue
+    # the platform's dont-use sizes
+    if {[string match *x1p* $name] || [string match *xp* $name]} continue
+    set value [string map {p .} $other_drive]
+    if {$value > $own && ($best eq "" || $value < [lindex $best 1])} {
+      set best [list $name $value]
+    }
+  }
+  if {$best ne ""} {
+    return [lindex $best 0]
+  }
+  set faster [dict get {R L L SL SL {}} $vt]
+  if {$faster ne "" && [llength [get_lib_cells -quiet */${stem}${drive}${flag}${infix}${faster}]] > 0} {
+    return ${stem}${drive}${flag}${infix}${faster}
+  }
+  return ""
+}
+
+# drivers of the nets with a pin over the share of the limit, each once
+proc slew_drivers {share} {
+  set worst [slew_rows 0]
+  if {[llength $worst] != 1} {
+    error "slew report gave [llength $worst] worst pins"
+  }
+  set limit [lindex $worst 0 1]
+  set_max_transition [expr {$share * $limit}] [current_design]
+  set rows [slew_rows 1]
+  set_max_transition $limit [current_design]
+  set drivers {}
+  foreach row $rows {
+    set net [get_nets -of_objects [get_pins [lindex $row 0]]]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      error "slew: net [get_full_name $net] has [llength $driver] drivers"
+    }
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    if {[lsearch -exact $drivers $inst] < 0} {
+      lappend drivers $inst
+    }
+  }
+  return $drivers
+}
+
+# one step up for each driver that has one; returns how many changed
+proc size_up_slew_drivers {share} {
+  set sized 0
+  foreach inst [slew_drivers $share] {
+    set master [[$inst getMaster] getName]
+    set larger [larger_drive $master]
+    if {$larger eq ""} {
+      puts "slew: [$inst getName] ($master) has no larger drive or lower threshold"
+      continue
+    }
+    replace_cell [$inst getName] $larger
+    puts "slew: [$inst getName] $master -> $larger"
+    incr sized
+  }
+  return $sized
+}
+
 # the shift session leaves this file when it changed the database
 set shift_changed [file exists $eco_dir/vxc_eco_shift.changed]
-if {![violations] && !$shift_changed} {
+set slew_near [llength [slew_drivers $slew_share]]
+puts "$slew_near nets over [expr {round($slew_share * 100)}]% of the slew limit"
+if {![violations] && !$shift_changed && $slew_near == 0} {
   puts "nothing to repair; the routed database is passed on unchanged"
   write_stage $eco_dir/vxc_eco.odb
   exit
 }
 
 global_route -start_incremental
+for {set round 1} {$round <= 3} {incr round} {
+  set sized [size_up_slew_drivers $slew_share]
+  puts "slew round $round: $sized drivers sized up"
+  if {$sized == 0} break
+}
 repair_design
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 detailed_placement
