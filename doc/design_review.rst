@@ -66,7 +66,8 @@ Findings on the plan
        miss); sign-off ``ir`` 1.995% on the first routed database with solid 16 um M9 (runs/signoff_first.rst);
        with the strips, VDD 1.58% and VSS 2.17%, over the 2.0% goal of the power window
        (runs/signoff_second.rst); with M6 pairs every 2.7 um and 1.7 um M8, VDD 1.42% and VSS 1.86%, within
-       the goal (runs/signoff_third.rst)
+       the goal (runs/signoff_third.rst), and the same in the clean ``make signoff`` run
+       (runs/signoff_fourth.rst)
    * - R7
      - The window from last input to first label averages below the peak, so a layout reading 2.35% there
        reads over 3% at 1.25 times the true peak.
@@ -107,8 +108,8 @@ Findings on the plan
      - moderate
      - The synchronized reset is ORed into every clock gate's enable. The minimum reset length covers the gated
        registers.
-     - ``test=directed`` (idle reset from non-zero state); sign-off ``gatesim``, passed in the first and second
-       sign-off runs (runs/signoff_first.rst, runs/signoff_second.rst)
+     - ``test=directed`` (idle reset from non-zero state); sign-off ``gatesim``, passed in the first, second and
+       fourth sign-off runs (runs/signoff_first.rst, runs/signoff_second.rst, runs/signoff_fourth.rst)
    * - R13
      - ``rst_n`` falls 300 ps after an edge with ``pt_tvalid`` and ``pt_tready`` high, and the point is retired
        by the source but dropped by the reset.
@@ -138,13 +139,15 @@ Findings on the plan
      - None in the limits. The command's latency figure counts registers only, so a project script measures
        the insertion delay with the 13 SRAM clock pins at the slow corner.
      - scripts/clock_insertion.tcl: 324.6 ps on the repaired database (runs/cts_first.rst), 309.4 ps largest and
-       284.5 ps mean on the final database of the second sign-off run (runs/signoff_second.rst)
+       284.5 ps mean on the final database of the second sign-off run (runs/signoff_second.rst), 310.0 ps
+       largest and 285.2 ps mean in the fourth (runs/signoff_fourth.rst)
    * - R18
      - About 940 SRAM inputs need up to five hold buffers each, which moves the placed count by up to 4,700.
      - moderate
      - Hold buffers are counted in the placed estimate.
      - cell count after the clock tree and hold repair: 54,287 (runs/signoff_fixes.rst); 54,296 on the final
-       database of the second sign-off run, ECO hold buffers included (runs/signoff_second.rst)
+       database of the second sign-off run, ECO hold buffers included (runs/signoff_second.rst); 54,386 in the
+       fourth (runs/signoff_fourth.rst)
 
 Findings on the specification
 -----------------------------

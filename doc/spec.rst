@@ -492,7 +492,7 @@ M4 stripes from M6 through stacked vias. The static drop limit is 3% per rail at
 which is 2.4% at the workload, and 2.0% in the power window of the workload run (see Throughput). The VSS
 columns stand 50 um in from the west and east edges, so the edge cells' ground current runs sideways on M8 and
 M6; the M6 pairs every 2.7 um and the 1.7 um M8 serve that path (runs/signoff_second.rst,
-runs/signoff_third.rst).
+runs/signoff_third.rst, runs/signoff_fourth.rst).
 
 Unit contracts
 --------------

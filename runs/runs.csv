@@ -14,3 +14,5 @@ route,-0.0207,-0.3478,0.0049,0,0,7941,signoff_second.rst
 final,0.0291,0,-0.0074,0,0,7942,signoff_second.rst
 route,-0.027,-0.3905,0.0049,0,0,7941,signoff_third.rst
 final,0.0280,0,-0.00505,0,0,7942,signoff_third.rst
+route,-0.027,-0.3905,0.0049,0,0,7941,signoff_fourth.rst
+final,0.0245,0,0.0096,0,0,7950,signoff_fourth.rst

@@ -9,21 +9,20 @@ size. The block is built flat in ASAP7 at 1.125 GHz (888 ps) with 13 SRAM macros
 
 ![placed layout](doc/vxc_layout.png)
 
-The picture shows the routed database of the third sign-off run (`make picture`), fill left out: the four hash
+The picture shows the routed database of the fourth sign-off run (`make picture`), fill left out: the four hash
 banks at the north-west, the parent array along the north edge, the eight point-store banks along the south edge
 with their channels, and the lanes (blue) in the middle.
 
-**Status: not signed off.** The third full sign-off run (runs/signoff_third.rst, on the layout of the flow at
-commit 188323f) gives SIGNOFF FAIL on two items, listed in signoff/pending: slew on three pins of one scan
-flop's net (340.5 ps against 320 ps), and hold in shift mode on one path, from `rst_n` to the core reset
-synchronizer (-5.05 ps at FF). Every other group passes: timing in `func`, clocks, equivalence, gate-level
-simulation, crossings, LVS, DRC, routing, and the static drop (VDD 1.42%, VSS 1.86%), which now meets the
-2.0% goal of the power window after the grid change of runs/signoff_second.rst. The project's scan shift,
-reset, clock insertion, SLVT and floorplan checks pass. The causes of both misses are traced in the record
-(the ECO's resizer reads no extracted parasitics; the ECO reads the SDC before the parasitics, so the port's
-reference register differs from sign-off's); the flow is not yet changed for them. `make signoff` was not the
-command of this run: sign-off and the project's checks were started by hand on the final database, as the
-record says.
+**Status: SIGNOFF PASS, with one requirement not met.** `make signoff` ran in a fresh clone with an empty build
+folder. It rebuilt every stage from synthesis to GDS, and the sign-off command gave SIGNOFF PASS with 27 groups
+passing: timing in both modes at SS, TT and FF, electrical limits, clocks, equivalence, gate-level simulation,
+crossings, LVS, DRC, routing, and the static drop (VDD 1.42%, VSS 1.86%). The project's scan shift, reset,
+clock insertion, SLVT and floorplan checks passed on the same database. The record is runs/signoff_fourth.rst:
+the clone was of commit 572a04b, moved forward during the run to 88143af, which changes only
+signoff/pending. In that clone the command's `lock` group was not applicable, since the locked limits are not
+beside it; CI compares the lock. One requirement stays open in signoff/pending and is not met: the load rate
+falls to 0.50 point per cycle when every slot write lands in one bank, below one point per cycle. Sign-off's
+goals do not judge it.
 The RTL is frozen at commit 0a12e6e with the outline below; later RTL changes need a reason from a report, a
 review or a failing test.
 
@@ -31,21 +30,22 @@ review or a failing test.
 |---|---|
 | die | 240.678 x 162.000 um (38,990 um2) |
 | core | 236.358 x 157.680 um |
-| utilization after routing | 53.4% (cells, taps and macros, third sign-off run) |
+| utilization after routing | 53.4% (cells, taps and macros, fill not counted; fourth sign-off run) |
 
 ## Targets
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Setup and hold | closed in both modes, on both clocks | setup +28.0 ps; hold +3.8 ps in `func`, -5.05 ps in `shift` (one path, a miss); worst at SS, TT and FF | runs/signoff_third.rst |
-| Point input delay | 355 ps | met (sign-off `sdc` and `slack`) | runs/signoff_third.rst |
-| Label output delay | 445 ps | met (sign-off `sdc` and `slack`) | runs/signoff_third.rst |
-| Ring input and output delay | 2.25 ns in both modes | met (sign-off `sdc` and `slack`) | runs/signoff_third.rst |
-| Core clock insertion delay | at most 350 ps, SRAMs included | 311.7 ps largest, 285.9 ps mean, at SS on the final database (scripts/clock_insertion.tcl) | runs/signoff_third.rst |
-| SLVT share | at most 32% of instances | 1.3% (scripts/check_slvt.py, final database) | runs/signoff_third.rst |
-| Static IR drop | 3% at 1.25 times the peak (2.4%, and 2.0% for the power window) | VDD 1.42%, VSS 1.86% in the workload's window (estimate: SRAM power from the specification) | runs/signoff_third.rst |
-| Lane occupancy, dense tile | at least 70% | 75.9% (`test=workload`) | runs/signoff_third.rst |
-| Placed cells | about 50,000 | 54,296 on the final database, fill and taps not counted (scripts/check_slvt.py) | runs/signoff_third.rst |
+| Setup and hold | closed in both modes, on both clocks | setup +24.5 ps (SS); hold +9.6 ps (FF) in both modes; worst at SS, TT and FF | runs/signoff_fourth.rst |
+| Point input delay | 355 ps | met (sign-off `sdc` and `slack`) | runs/signoff_fourth.rst |
+| Label output delay | 445 ps | met (sign-off `sdc` and `slack`) | runs/signoff_fourth.rst |
+| Ring input and output delay | 2.25 ns in both modes | met (sign-off `sdc` and `slack`) | runs/signoff_fourth.rst |
+| Core clock insertion delay | at most 350 ps, SRAMs included | 310.0 ps largest, 285.2 ps mean, at SS on the final database (scripts/clock_insertion.tcl) | runs/signoff_fourth.rst |
+| SLVT share | at most 32% of instances | 1.3% (scripts/check_slvt.py, final database) | runs/signoff_fourth.rst |
+| Static IR drop | 3% at 1.25 times the peak (2.4%, and 2.0% for the power window) | VDD 1.42%, VSS 1.86% in the workload's window (estimate: SRAM power from the specification) | runs/signoff_fourth.rst |
+| Lane occupancy, dense tile | at least 70% | 75.9% (`test=workload`) | runs/signoff_fourth.rst |
+| Load rate | one point per cycle at the point input | 0.70 with random points, 1.0 scattered, 0.50 with every slot write in one bank: under the target, listed in signoff/pending; the specification guarantees one point every two cycles | runs/signoff_fourth.rst (`bench_load_rate_*`) |
+| Placed cells | about 50,000 | 54,386 on the final database, fill and taps not counted (scripts/check_slvt.py) | runs/signoff_fourth.rst |
 
 ## Use
 
@@ -73,5 +73,7 @@ module and the ORFS ASAP7 platform at `$FLOW_HOME`.
 Known weaknesses: the load rate falls to 0.50 point per cycle when every slot write lands in one bank; the
 unit and top-level benches leave a few mutants of the default draw alive that change nothing at the ports (an
 unused fourth write-queue entry, power-only clock-gate enables, a one-cycle label latency); the kit's fast-corner
-views of some XOR, XNOR and half-adder cells lack arcs that the slow views have (STA-1111). The project's scan
-shift and reset simulations passed on the final netlist of the third sign-off run.
+views of some XOR, XNOR and half-adder cells lack arcs that the slow views have (STA-1111). The ECO stage picks the
+nets whose drivers it sizes up at 70% of the slew limit, a share taken from one net's change on one layout
+(runs/signoff_fourth.rst). The project's scan shift and reset simulations passed on the final netlist of the
+fourth sign-off run.
