@@ -137,4 +137,38 @@ What stays open
   the 30% left would bring a slew miss back. In the trial, four nets stayed over 70% of the limit with their
   drivers at the largest step; on the final layout the worst pin reads 285.8 ps at FF, 89% of the limit.
   Splitting those nets needs ``repair_design`` on parasitics that it reads, which it does not do here.
-* Sign-off's mutants group passes with six survivors, listed in its notes and in the README.
+* Sign-off's mutants group passes with survivors. This record first gave six. The first run's notes are no
+  longer at hand, and the repeat run below lists seven of 51 drawn mutants. Each needs a better test where
+  one can tell it from the design at the ports. The reasons below were read from the RTL and are not proved:
+
+  - 0, ``rtl/vxc_scheduler.sv:213``, ``config_accept`` stuck at 1 ahead of the applied shift. The ring
+    crossing changes ``config_word`` only when a requested fetch returns, which is when ``config_accept``
+    rises, so no case is known in which the two differ.
+  - 4, ``rtl/vxc_point_store.sv:143``, bit 11 of ``issue_left`` stuck at 0. The bit is set only at a count
+    of exactly 2,048, where the masked value (0) and the true value both differ from the 1 that the only
+    reader compares against.
+  - 14, ``rtl/vxc.sv:151``, the lanes' clock-gate enable stuck at 1. It changes power only.
+  - 92 and 93, ``rtl/vxc_union_find.sv:578``, the reset of the lanes' root and size records removed. Not yet
+    analysed. A test would need a lane record read before its first write after a reset in mid-tile.
+  - 101, ``rtl/vxc_union_find.sv:337``, ``tile_points != '0`` inverted at the start of resolve. Not yet
+    analysed.
+  - 106, ``rtl/vxc_hasher.sv:515``, the reset of one write-queue entry's valid bit inverted, so that entry is
+    cleared in every cycle. The tool's line does not say which of the four entries. Not yet analysed.
+
+Repeat on a new machine
+-----------------------
+
+``make signoff`` ran again at commit 50ca77d, in a new checkout on a replaced machine, with an empty build
+folder and an empty HOME, and beside the locked limits, so that the ``lock`` group ran. It exited 0 after
+240 minutes of wall time. For the first 42 minutes a CI run of the same commit shared the machine.
+
+Result: **SIGNOFF PASS**, 28 groups passed (the 27 above and ``lock``); not applicable: frozen, antenna,
+rebuilt, levels, faults, record.
+
+* The detailed route and the functional ECO's reroute gave the same violation counts after each pass as
+  the first run (13,399 to 0, and 13,419 to 0).
+* ``signoff run --record`` wrote runs/signoff.csv byte for byte equal to the committed file, so every one of
+  its 20 figures repeats.
+* The project's five checks passed with the same figures (clock insertion 310.0 ps largest and 285.2 ps
+  mean, SLVT 696 of 54,386 instances, scan shift and reset PASS, floorplan utilization 52.6%).
+* Mutants: 43 caught, 1 equivalent and the 7 survivors listed above.

@@ -20,9 +20,10 @@ crossings, LVS, DRC, routing, and the static drop (VDD 1.42%, VSS 1.86%). The pr
 clock insertion, SLVT and floorplan checks passed on the same database. The record is runs/signoff_fourth.rst:
 the clone was of commit 572a04b, moved forward during the run to 88143af, which changes only
 signoff/pending. In that clone the command's `lock` group was not applicable, since the locked limits are not
-beside it; CI compares the lock. One requirement stays open in signoff/pending and is not met: the load rate
-falls to 0.50 point per cycle when every slot write lands in one bank, below one point per cycle. Sign-off's
-goals do not judge it.
+beside it. `make signoff` at commit 50ca77d, in a new checkout on a replaced machine with the locked limits in
+place, repeated the result with 28 groups passing, `lock` among them, and wrote the same runs/signoff.csv.
+One requirement stays open in signoff/pending and is not met: the load rate falls to 0.50 point per cycle when
+every slot write lands in one bank, below one point per cycle. Sign-off's goals do not judge it.
 The RTL is frozen at commit 0a12e6e with the outline below; later RTL changes need a reason from a report, a
 review or a failing test.
 
@@ -70,10 +71,11 @@ module and the ORFS ASAP7 platform at `$FLOW_HOME`.
 - runs/: the runs table and a record of each run that decided something
 - signoff/pending: what is not met yet
 
-Known weaknesses: the load rate falls to 0.50 point per cycle when every slot write lands in one bank; the
-unit and top-level benches leave a few mutants of the default draw alive that change nothing at the ports (an
-unused fourth write-queue entry, power-only clock-gate enables, a one-cycle label latency); the kit's fast-corner
-views of some XOR, XNOR and half-adder cells lack arcs that the slow views have (STA-1111). The ECO stage picks the
-nets whose drivers it sizes up at 70% of the slew limit, a share taken from one net's change on one layout
-(runs/signoff_fourth.rst). The project's scan shift and reset simulations passed on the final netlist of the
-fourth sign-off run.
+Known weaknesses: the load rate falls to 0.50 point per cycle when every slot write lands in one bank. The
+unit and top-level benches leave 7 of the 51 mutants of the default draw alive. Three of them are thought to
+change nothing at the ports (the applied-shift write, bit 11 of the point store's read count, the lanes' clock
+gate), and four are not yet analysed (the union-find lane records' reset, the resolve start, one write-queue
+entry's valid bit). runs/signoff_fourth.rst lists them. The kit's fast-corner views of some XOR, XNOR and
+half-adder cells lack arcs that the slow views have (STA-1111). The ECO stage picks the nets whose drivers it
+sizes up at 70% of the slew limit, a share taken from one net's change on one layout (runs/signoff_fourth.rst).
+The project's scan shift and reset simulations passed on the final netlist of the fourth sign-off run.
