@@ -216,8 +216,9 @@ Changes after the review
 Findings on the signed-off layout
 ---------------------------------
 
-The layout of the fourth sign-off run was read as a block that goes to chip integration. Each finding below
-names the run or check that covers its fix.
+The layout of the fourth sign-off run was read as a block that goes to chip integration, and L1 to L7 come
+from that reading; L8 came from the fifth sign-off run. Each finding below names the run or check that covers
+its fix.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +235,7 @@ names the run or check that covers its fix.
      - moderate
      - flow/floorplan.tcl sets the core to 236.358 x 157.680 um, and doc/spec.rst (Floorplan) keeps the
        derivation from 53% utilization.
-     - the ``lock`` and ``goals`` groups of the fifth sign-off run (runs/signoff_fifth.rst)
+     - the ``lock`` and ``goals`` groups of the sixth sign-off run (runs/signoff_sixth.rst)
    * - L2
      - The layout reaches the parent array's pins on M5 of a changed abstract. With the kit's abstract, whose
        pins are on M4, 89 wires end above their pins with nothing down to them.
@@ -242,14 +243,14 @@ names the run or check that covers its fix.
      - Not fixed. Three ways to reach the kit's M4 pins each break the macro's obstruction or the M4 rules,
        and the array cannot stand in the fixed outline. The item is listed in signoff/pending, and the block
        is not ready for hand-off on that account.
-     - ``make parent-trial`` (runs/parent_access_trial.rst)
+     - ``make parent-trial`` (runs/parent_access_trial.rst; on the release database, runs/release_1_0.rst)
    * - L3
      - Sign-off computed the power and static drop at TT alone. At SS the fixed SRAM power draws the most
        current, and VSS dropped 2.26%, over the 2.0% goal of the power window.
      - serious
      - M8 carries two VSS straps for each VDD strap. Sign-off judges the drop at SS, and ``make signoff``
        also runs the power and drop groups at TT, SS and FF.
-     - the fifth sign-off run and its corner runs (runs/signoff_fifth.rst)
+     - the sixth sign-off run and its corner runs (runs/signoff_sixth.rst)
    * - L4
      - Seven of the 51 drawn mutants survived the testbench (0, 4, 14, 92, 93, 101, 106).
      - moderate
@@ -262,7 +263,7 @@ names the run or check that covers its fix.
      - moderate
      - The ECO repeats sizing, repair and the full route on the extracted wires of each new layout until no
        pin is over the limit.
-     - the ECO log of the fifth sign-off run (runs/signoff_fifth.rst)
+     - the ECO log of the sixth sign-off run (runs/signoff_sixth.rst)
    * - L6
      - CI took 37 minutes against an aim of 20.
      - minor
@@ -273,3 +274,10 @@ names the run or check that covers its fix.
      - minor
      - The record speaks of the locked limits.
      - reading runs/signoff_fourth.rst
+   * - L8
+     - The ECO stage of the fifth sign-off run wrote its database after the extraction that checks slew, which
+       drops the router's patches: ``routing``, ``drc`` and ``lvs`` failed on that database.
+     - serious
+     - The stage writes each pass's database right after detailed routing, and its branches that change nothing
+       copy their input database.
+     - the ``routing``, ``drc`` and ``lvs`` groups of the sixth sign-off run (runs/signoff_sixth.rst)

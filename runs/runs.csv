@@ -19,3 +19,5 @@ final,0.0245,0,0.0096,0,0,7950,signoff_fourth.rst
 final,0.0245,0,0.0096,0,0,7950,signoff_fourth.rst
 route,-0.027,-0.3905,0.0049,0,0,7941,signoff_fifth.rst
 final,0.0278,0,0.0089,0,30588,7949,signoff_fifth.rst
+route,-0.027,-0.3905,0.0049,0,0,7941,signoff_sixth.rst
+final,0.0278,0,0.0089,0,0,7949,signoff_sixth.rst
