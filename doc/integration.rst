@@ -7,8 +7,9 @@ built flat in ASAP7 with 13 SRAM macros, runs its core at 888 ps on ``clk`` and 
 the ports and the registers are defined in the specification and the interface description. These notes give what
 chip integration needs beyond them.
 
-The outline, pins, bumps, grid and constraints below were read from the final database of the fourth sign-off
-run and its sources. The timing, power and drop figures are those of the fourth sign-off run, as read by the hand-off scripts on its final database (the grid figures of the fifth run are given where they differ).
+These notes describe release 1.0 (commit 594aa8e). The outline, pins, bumps, grid, constraints and every timing,
+power and drop figure below were read by ``make handoff`` from the final database of the sixth sign-off run, the
+clean-checkout ``make signoff`` that the release rests on (runs/signoff_sixth.rst, runs/release_1_0.rst).
 
 Hand-off views
 --------------
@@ -64,7 +65,8 @@ edge. ``pins/vxc_outline.csv`` gives each macro's place and orientation.
 Every signal pin is a single shape at the die edge. The west and east pins are 0.084 x 0.024 um on M4, and the
 south pins 0.024 x 0.084 um on M5. The north edge has no pins. Positions are pin centers along the edge, measured
 from the lower-left corner (y on the west and east edges, x on the south edge), and every bus has bit 0 at the
-lower coordinate. They were read from the final database of the fourth sign-off run.
+lower coordinate. They were read from the final database of the sixth sign-off run, and equal those of the
+fourth.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +209,7 @@ of the table above and through its bumps, which land on the block's M9 from abov
    * - M9
      - the block's VDD and VSS pins only, nine strips of 1.8 um under each bump column
 
-In the abstract written from the database of the fourth sign-off run, the obstructions end at y = 160.610 um,
+In the abstract written from the database of the sixth sign-off run, the obstructions end at y = 160.610 um,
 1.39 um short of the north edge. The block draws nothing in that strip, but a chip router would take it as free,
 so the chip must keep its wires out of the whole outline (a routing blockage over the block does this).
 
@@ -231,8 +233,8 @@ Clocks and resets
      - the ring node and the ring side of the crossing, scan chain 8
 
 The two clocks are asynchronous, and every path between them is inside the block. Both clocks are propagated
-through the block's own trees. The largest insertion delay of ``clk`` is 310.0 ps at SS and
-213.9 ps at FF, SRAM clock pins included, against the specification's limit of 350 ps. The port budgets
+through the block's own trees. The largest insertion delay of ``clk`` is 309.1 ps at SS and
+213.0 ps at FF, SRAM clock pins included, against the specification's limit of 350 ps. The port budgets
 below are measured from the mean arrival of ``clk`` at the block's registers. The chip's tree must therefore
 deliver ``clk`` to the neighbors' registers at the latency of the block's ``clk`` pin plus that mean arrival. The
 timing models carry the block's insertion as the clock tree path of ``clk`` and ``ring_clk``.
@@ -315,7 +317,8 @@ timed with these drivers and loads, so a weaker driver or a larger load must be 
 port. The constraints carry 25 ps of setup and 8 ps of hold uncertainty and a 5% derate on every cell and net, with
 a further 10% on the SRAMs.
 
-The smallest port slack is +34.4 ps (``pt_*`` inputs, SS) for setup and +10.2 ps (``scan_in``, FF, ``func``) for hold.
+The smallest port slack is +29.7 ps (``pt_*`` inputs, SS, ``func``) for setup and +11.4 ps (``pt_*`` inputs, FF,
+``func``) for hold.
 ``timing/summary.txt`` lists the worst path of every interface in each corner and mode.
 
 .. list-table::
@@ -325,17 +328,17 @@ The smallest port slack is +34.4 ps (``pt_*`` inputs, SS) for setup and +10.2 ps
      - Setup slack
      - Hold slack
    * - SS, ``func``
-     - +24.5 ps
+     - +27.8 ps
      - +22.5 ps
    * - SS, ``shift``
-     - +634.7 ps
-     - +30.8 ps
+     - +636.1 ps
+     - +30.9 ps
    * - FF, ``func``
-     - +218.9 ps
-     - +9.6 ps
+     - +218.5 ps
+     - +8.9 ps
    * - FF, ``shift``
-     - +763.5 ps
-     - +9.7 ps
+     - +764.2 ps
+     - +8.9 ps
 
 Timing models
 -------------
@@ -396,9 +399,9 @@ Power grid
 ----------
 
 The grid is built down from the bumps. The widths and pitches below were read from the special nets of the final
-database of the fourth sign-off run (``grid/grid.txt``). Since then M8 carries its 1.7 um straps in the order
-VDD, VSS, VSS on an 8.1 um pattern, so each VSS strap repeats at 8.1 um with a second one 2.7 um from it, and
-each VDD strap at 8.1 um (doc/spec.rst, Power grid and bumps).
+database of the sixth sign-off run (``grid/grid.txt``). M8 carries its 1.7 um straps in the order VDD, VSS, VSS
+on an 8.1 um pattern, so each VDD strap repeats at 8.1 um and each VSS strap has a second one 2.7 um from it
+(doc/spec.rst, Power grid and bumps).
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +419,7 @@ each VDD strap at 8.1 um (doc/spec.rst, Power grid and bumps).
    * - M8
      - horizontal
      - 1.7
-     - 5.4
+     - VDD 8.1; VSS in pairs 2.7 apart, each pair at 8.1
      - V7 arrays of 22 x 7 cuts
    * - M7
      - vertical
@@ -459,22 +462,23 @@ because the model shows the lanes 84.2% busy there.
    * - Corner
      - VDD drop
      - VSS bounce
-   * - TT
-     - 1.42%
-     - 1.86%
-   * - SS
-     - 1.65%
-     - 2.26%
-   * - FF
-     - 1.31%
-     - 1.60%
+   * - TT (0.70 V)
+     - 1.68% (11.7 mV)
+     - 1.55% (10.9 mV)
+   * - SS (0.63 V)
+     - 1.96% (12.3 mV)
+     - 1.89% (11.9 mV)
+   * - FF (0.77 V)
+     - 1.54% (11.8 mV)
+     - 1.33% (10.3 mV)
 
-These are the figures of the fourth run's grid. With the present M8 pattern the fifth sign-off run measured
-1.96% for VDD and 1.89% for VSS at SS, the corner where the drop is largest (runs/signoff_fifth.rst, which also
-gives TT and FF). The drop is in percent of the corner's supply. The analysis feeds each rail at the M8 straps under its pads, so
+These are the figures of the sixth sign-off run, SS from its sign-off and TT and FF from the corner runs of the
+same ``make signoff``. SS is the corner where the drop is largest, and its VDD drop leaves 0.04% of the 2.0% goal.
+The drop is in percent of the corner's supply. The analysis feeds each rail at the M8 straps under its pads, so
 the bumps, the pads and their vias down to those straps are not in these figures. ``ir/`` holds a drop map of each
-rail at each corner. The VSS columns lie 50 um in from the west and east edges, and on the database of the fourth
-sign-off run the worst VSS bounce lies along the west edge at every corner.
+rail at each corner. At every corner the worst VDD drop lies at the south edge beside point-store bank 4
+(157.46, 4.05 um), and the worst VSS bounce at hash bank 0 by the west edge (10.52, 138.58 um), where the VSS
+columns lie 50 um in from the edge.
 
 The chip's grid must provide the following.
 
@@ -503,7 +507,7 @@ place. No chain crosses between the clocks, so no lockup latch is needed.
      - ``ring_clk``
      - 220
 
-The counts are those of the fourth sign-off run (``build/vxc/cts/vxc_scan_chains.csv``, which gives each chain's
+The counts are those of the sixth sign-off run (``build/vxc/cts/vxc_scan_chains.csv``, which gives each chain's
 length). Every scan register is an ``SDFHx`` cell, whose only output is inverted, so each chain inverts once per
 register and a chain of odd length inverts its data.
 
@@ -554,7 +558,8 @@ Known weaknesses
   argued in full and, for three of them, proved on the unit (runs/mutant_survivors.rst).
 * The kit's fast-corner views of some XOR, XNOR and half-adder cells lack arcs that the slow views have
   (STA-1111), so paths through those arcs are not timed at FF.
-* The block has six VSS bumps against nine VDD, and its largest drop is the VSS bounce along the west edge.
+* The largest drop is VDD at SS by the south edge, 1.96% against the power window's goal of 2.0%. The block
+  has six VSS bumps against nine VDD, and its VSS bounce is largest along the west edge.
 * The abstract's obstructions stop 1.39 um short of the north edge (see Layers).
 * The SS and FF parasitics are one extraction, so the spread of wire resistance and capacitance between corners is
   not covered.

@@ -99,3 +99,12 @@ pin, 24 nm and 72 nm from wide M4, with pins that reach the minimum area togethe
 whose pins face west or east. Each of these is a
 change to the memory or its abstract, which this project cannot make. doc/integration.rst states the condition.
 The database that sign-off judges therefore stays on the turned copy of the abstract.
+
+On the release database
+-----------------------
+
+``make parent-trial`` ran on the final database of the sixth sign-off run (release 1.0). Both vias pass
+``macros``, ``lvs`` and ``drc`` on the kit's abstract, and fail ``routing``: the centred VIA45 with 178 shorts
+into the M4 obstruction, 89 M4 minimum area, 68 spacing, 23 corner spacing and 1 end-of-line keep-out, as on the
+fourth layout; the via below the edge, now judged by sign-off rather than the router's checker alone, with 267
+shorts, 267 rectangle-only, 68 spacing, 18 enclosure and 1 end-of-line keep-out (runs/release_1_0.rst).

@@ -9,54 +9,63 @@ size. The block is built flat in ASAP7 at 1.125 GHz (888 ps) with 13 SRAM macros
 
 ![routed layout](doc/vxc_layout.png)
 
-The picture shows the routed database of the fourth sign-off run (`make picture`), fill left out: the four hash
-banks at the north-west, the parent array along the north edge, the eight point-store banks along the south edge
-with their channels, and the lanes (blue) in the middle.
+The picture shows the routed database of the sixth sign-off run, release 1.0 (`make picture`
+with `PICTURE_ODB=build/vxc/final/vxc_final.odb`), fill left out: the four hash banks at the north-west, the
+parent array along the north edge, the eight point-store banks along the south edge with their channels, and the
+lanes (blue) in the middle.
 
-## Status
+## Release 1.0
 
-**Not signed off, and not released.** The fifth sign-off run (`make signoff` in a fresh clone of commit 8e3d553,
-empty build folder and HOME, locked limits in place) gave SIGNOFF FAIL: 25 groups passed, and `routing`, `drc`
-and `lvs` failed, because the ECO stage wrote its database after the extraction that drops the router's
-patches (runs/signoff_fifth.rst). Commit 24e1233 fixes the stage and has not been run. The last SIGNOFF PASS is
-the fourth run (runs/signoff_fourth.rst), on the grid and flow before this round of changes and judged at TT
-only. Release 1.0 waits for a run that signs off. Even then, the block is not ready for hand-off while the
-parent array connects only to a changed abstract (see Open below).
+**Release 1.0 is commit 594aa8e.** `make signoff` in a fresh clone of that commit, with an empty build folder,
+an empty HOME and the locked limits in place, gave **SIGNOFF PASS**: 28 groups passed, the `lock` group and the
+die-area goal among them, and the project's scan shift, reset, clock insertion, SLVT and floorplan checks passed
+on the same database (the sixth sign-off run, runs/signoff_sixth.rst). `signoff run signoff/vxc.toml --release`
+on that database gave **SIGNOFF PASS** as well, 29 groups passed and nothing named open (runs/release_1_0.rst).
+Release 1.0 is therefore signed off by the command, with the two items below open in signoff/pending, which the
+command does not judge.
+
+**The block is not ready for hand-off.** Its layout connects to the parent array's pins on M5 of a changed
+abstract, and sign-off judged it against that copy; the kit's macro has the pins on M4 (see Open below). The
+load rate also misses one point per cycle when every slot write of a tile falls in one hash bank. Both stand in
+signoff/pending.
 
 | Outline | Value |
 |---|---|
 | die | 240.678 x 162.000 um (38,990 um2), fixed at RTL freeze |
 | core | 236.358 x 157.680 um |
-| utilization after routing | 53.4% (cells, taps and macros, fill not counted; fifth sign-off run) |
+| utilization after routing | 53.4% (cells, taps and macros, fill not counted; sixth sign-off run) |
 
 The RTL is frozen at commit 0a12e6e.
 
 ## Targets
 
-Figures of the fifth sign-off run, read on its stripped database (see Status).
+Figures of the sixth sign-off run (release 1.0, commit 594aa8e) and its corner runs.
 
 | Item | Target | Measured |
 |---|---|---|
-| Setup and hold | closed in both modes, on both clocks | setup +27.8 ps (SS); hold +8.9 ps (FF) in both modes |
-| Point input, label output, ring delays | 355 ps, 445 ps, 2.25 ns | met (sign-off `sdc` and `slack`) |
+| Setup and hold | closed in both modes, on both clocks | setup +27.8 ps (SS, `func`); hold +8.9 ps (FF, both modes) |
+| Point input, label output, ring delays | 355 ps, 445 ps, 2.25 ns | met (sign-off `sdc` and `slack`); smallest port slack +29.7 ps setup (`pt_*`, SS), +11.4 ps hold (`pt_*`, FF) |
 | Core clock insertion delay | at most 350 ps, SRAMs included | 309.1 ps largest, 284.4 ps mean, SS (scripts/clock_insertion.tcl) |
 | SLVT share | at most 32% of instances | 1.3% (scripts/check_slvt.py) |
 | Static drop | 2.4% at the workload, 2.0% in the power window, every corner | SS: VDD 1.96%, VSS 1.89%; TT: 1.68%, 1.55%; FF: 1.54%, 1.33% (estimate: SRAM power from the specification) |
+| Power in the window | (sizes the grid) | 87.3 mW SS, 92.0 mW TT, 102.1 mW FF (estimate) |
 | Lane occupancy, dense tile | at least 70% | 75.9% (`test=workload`) |
 | Load rate | one point per cycle | 0.70 random, 1.0 scattered, 0.50 with every slot write in one bank: not met, in signoff/pending |
+| Mutants caught | at least 85% of all, 70% in control logic (sign-off's bars) | 27 of 30 (90%), 18 of 20 in control logic (90%) |
 | Placed cells | about 50,000 | 54,384, fill and taps not counted |
-| Routing, DRC, LVS | clean | failed in the fifth run (stripped patches); clean in the fourth run |
+| Routing, DRC, LVS | clean | clean (0 router violations; DRC on the deck's 85 drawn windows of 425; LVS by tracing, the kit has no deck) |
 
 ## Hand-off
 
 `make handoff`, after `make signoff`, writes `build/handoff/` from the final database. None of it is committed.
-It has been run only on the fourth run's database, while it was written.
+For release 1.0 it ran on the sixth run's database in the clean clone and wrote 45 files in 395 s
+(runs/release_1_0.rst lists them).
 
 | Folder | Content |
 |---|---|
 | `gds/`, `netlist/`, `lef/` | GDS, final netlist without and with supply pins, abstract with pins, obstructions and supply pins |
 | `lib/`, `spef/`, `sdc/` | Liberty and SPEF at SS and FF, the SDC of `func` and `shift` |
-| `bumps/`, `grid/`, `power/` | bump map with the array origin, the power grid as built, the workload it was sized on |
+| `pins/`, `bumps/`, `grid/`, `power/` | pins by edge and the outline, bump map with the array origin, the power grid as built, the workload it was sized on |
 | `timing/`, `ir/` | timing at SS and FF in both modes, static drop of VDD and VSS at TT, SS and FF with maps |
 | `MANIFEST.txt` | every file with its checksum, the step and log that made it, and the commit |
 
@@ -82,15 +91,14 @@ module and the ORFS ASAP7 platform at `$FLOW_HOME`.
 
 ## Closed and open
 
-Closed in the fifth run: the outline is fixed at the RTL-freeze figures and judged against the locked limits;
-the static drop is within 2.4% and the power window's 2.0% at SS, where it is largest; the ECO checks slew on
-the extracted wires of its own route; two more mutants are caught by the top-level testbench and a third by a
-unit testbench; CI runs its steps side by side.
+Closed for release 1.0: the outline is fixed at the RTL-freeze figures and judged against the locked limits; the
+static drop is within 2.4% and the power window's 2.0% at TT, SS and FF, and sign-off judges it at SS, where it is
+largest; the ECO checks slew on the extracted wires of its own route and keeps the router's patches; two more
+mutants are caught by the top-level testbench and a third by a unit testbench; CI runs its steps side by side;
+`make handoff` builds the hand-off folder from the signed-off database.
 
 Open:
 
-- **Sign-off.** The fifth run failed `routing`, `drc` and `lvs` on the ECO's stripped database. The fix is
-  committed and not yet run.
 - **Parent array pin access.** The layout reaches the parent array's pins on M5 of a copy of its abstract, and
   sign-off judged it against that copy. The kit's macro has the pins on M4. Three ways to reach them break the
   macro's M4 obstruction or the M4 rules, and the array does not fit the fixed outline standing
@@ -104,13 +112,16 @@ Open:
   three, proved on the unit (runs/mutant_survivors.rst). Mutant 14 is caught by `make unit-clock-gates`, which
   sign-off does not count. The directed run's label-latency check holds the frozen RTL's 311 cycles, which the
   specification does not state. Entry 3 of the hasher's write queue is never written.
-- CI takes about 34 minutes, over the requirements' aim of 20; synthesis and timing-driven global placement take
-  most of it.
+- CI took 34 minutes in the fifth run's record (runs/signoff_fifth.rst), over the requirements' aim of 20;
+  synthesis and timing-driven global placement take most of it.
 - The kit's fast-corner views of some XOR, XNOR and half-adder cells lack arcs that the slow views have
   (STA-1111). The SRAM timing views are typical only and their power is the specification's estimate, so paths
   through the SRAMs and every power and drop figure are estimates. The SS and FF parasitics come from the kit's
   single RC model.
-- VDD's drop at SS is close to the power window's goal (1.96% against 2.0% in the fifth run).
+- VDD's drop at SS is close to the power window's goal (1.96% against 2.0% in the sixth run).
+- The release was signed off on the changed abstract of the parent array. `make parent-trial` on the same
+  database, on the kit's abstract with either landing via, passes `macros`, `lvs` and `drc` and fails `routing`
+  (178 or 267 M4 shorts into the macro's obstruction, and other M4 rules; runs/release_1_0.rst).
 
 ## Documents
 
