@@ -150,7 +150,11 @@ the condition on the memory in doc/integration.rst (Parent array pin access).
 Not run
 -------
 
-* CI was not run on commit 594aa8e alone; it runs on each landing commit.
+* CI was not run on commit 594aa8e alone. ``.ci/run`` on commit f195618 (594aa8e with this record and the
+  sixth run's record), in a fresh clone with an empty HOME and nothing else running, gave 6 passed and 0 failed
+  in 1,951 s: unit benches 306 s and sign-off groups 853 s beside the place step's 1,660 s, then the flow's
+  checks 185 s, ``--early`` 100 s and the floorplan check 5 s. That is over the requirements' aim of 20
+  minutes.
 * The DRC deck ran on 85 of the die's 425 windows, as sign-off draws them; the rest were not checked.
 * ASAP7 has no LVS deck: LVS traced the GDS's metal and vias to the cells' pins and extracted no device.
 * Timing at TT, and timing models of the ``shift`` mode, were not made.

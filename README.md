@@ -112,8 +112,9 @@ Open:
   three, proved on the unit (runs/mutant_survivors.rst). Mutant 14 is caught by `make unit-clock-gates`, which
   sign-off does not count. The directed run's label-latency check holds the frozen RTL's 311 cycles, which the
   specification does not state. Entry 3 of the hasher's write queue is never written.
-- CI took 34 minutes in the fifth run's record (runs/signoff_fifth.rst), over the requirements' aim of 20;
-  synthesis and timing-driven global placement take most of it.
+- CI takes 33 minutes (`.ci/run` on commit f195618 in a fresh clone with an empty HOME, 1,951 s;
+  runs/release_1_0.rst), over the requirements' aim of 20; synthesis and timing-driven global placement take
+  most of it.
 - The kit's fast-corner views of some XOR, XNOR and half-adder cells lack arcs that the slow views have
   (STA-1111). The SRAM timing views are typical only and their power is the specification's estimate, so paths
   through the SRAMs and every power and drop figure are estimates. The SS and FF parasitics come from the kit's
