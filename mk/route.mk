@@ -94,7 +94,7 @@ POWER_CORNERS := TT SS FF
 
 # Both levels: the shared synthesis first, then each level's flow and sign-off side by side, each into
 # build/LEVEL/signoff.log. The sign-off runs of the two levels take turns (signoff-level holds a lock
-# around them), since each writes its figures into the one record and uses most of the cores.
+# around them), since each reads or writes the one record and uses most of the cores.
 signoff:
 	$(MAKE) --no-print-directory synth
 	@failed=0; pids=; \
@@ -110,12 +110,21 @@ signoff:
 	  done; \
 	  exit $$failed
 
-# one level: its flow to the views, then sign-off with --record, the other power corners and the project's checks
+# Sign-off of vxc compares its figures with the record of release 1.0 in runs/signoff.csv (the record group
+# judges them within 2%), since the shared scripts have changed since that release; with --record the command
+# writes the figures without comparing them. vxc_tall writes its own rows. SIGNOFF_RECORD=--record on the command
+# line records vxc anew.
+SIGNOFF_RECORD_vxc ?=
+SIGNOFF_RECORD_vxc_tall ?= --record
+SIGNOFF_RECORD ?= $(SIGNOFF_RECORD_$(LEVEL))
+
+# one level: its flow to the views, then sign-off (recording or comparing), the other power corners and the
+# project's checks
 signoff-level: gds views
 	mkdir -p $(SIGNOFF_CHECKS_DIR)
 	@exec 9> build/signoff.lock; flock 9; \
 	  failed=0; \
-	  signoff run $(SIGNOFF_CONFIG) --record -j 12 || failed=1; \
+	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j 12 || failed=1; \
 	  pids=; \
 	  for corner in $(POWER_CORNERS); do \
 	    signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_corner=$$corner --out $(SIGNOFF_CORNERS_DIR)/$$corner -j 4 \
