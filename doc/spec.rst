@@ -602,10 +602,14 @@ banks.
    * - ``ring_*``, ``scan_*``, ``test_mode``, ``ring_clk``, ``ring_rst_n``
      - south, M5
      - between the west core edge and the first point-store bank, x 3.3 to 24.6
-   * - ``rst_n``, ``clk``
+   * - ``clk``
      - south, M5
-     - at the mouth of the channel nearest the middle of the core west of the array (banks 2 and 3), x 100.0 and
-       102.1, under the registers' centre, where the clock tree's hub stands
+     - at the mouth of the channel nearest the middle of the core west of the array (banks 2 and 3), x 101.1,
+       under the registers' centre, where the clock tree's hub stands
+   * - ``rst_n``
+     - south, M5
+     - at the channel mouth nearest the middle of the die (banks 4 and 5), x 151.3, so that its synchronizer
+       splits the way to the ``lbl_*`` handshake at the east edge and to ``pt_tready`` at the west
 
 The label output keeps the east edge. The array fills the east side of the core up to the core edge, so rows for
 boundary registers east of it would need a wider core, and a taller one to keep 3:2, and those registers would
@@ -619,8 +623,13 @@ the 418 ps that the 445 ps output delay leaves (Timing budgets). The worst ``lbl
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
-The bump array is laid again at 50 um over the larger die by flow/bumps.py, centered on the die, with VDD and VSS
-alternating by column.
+The bump array is laid again at 50 um over the larger die by flow/bumps.py, with VDD and VSS alternating by
+column. In ``vxc`` it is centered on the die. In ``vxc_tall`` it lies 13 um west of center: centered, the ground
+current of the four hash banks at the north-west ran 67 um to the first VSS column, and the seventh sign-off run
+read 2.13% of VSS drop at SS there, over the power window's goal of 2.0%. Sign-off's drop scripts on that run's
+final database, with the grid built again for each place of the array, read VDD and VSS 1.67/1.93% at 7 um west,
+1.62/1.77% at 10 um, 1.61/1.65% at 13 um and 1.67/1.63% at 15 um (runs/signoff_seventh.rst). At 13 um the first
+column's M9 group has eight strips, from x 0.505 um; the ninth would lie west of the die.
 
 .. list-table::
    :header-rows: 1
@@ -632,8 +641,8 @@ alternating by column.
      - 5 columns x 3 rows, 15 bumps
      - 5 columns x 4 rows, 20 bumps
    * - first site, pad centre (um)
-     - (20.339, 31.000)
-     - (27.305, 10.590)
+     - (20.339, 31.000), centered on the die
+     - (14.305, 10.590), 13 um west of center
    * - VDD
      - columns 1, 3 and 5, 9 bumps
      - columns 1, 3 and 5, 12 bumps
@@ -652,10 +661,11 @@ from the M5 straps through V4, without the stacked vias that the turned array ne
 run, ``check_power_grid`` found every shape of VDD and VSS connected.
 
 The grid aims to keep the static drop at least 10% under the power window's goal of 2.0%, at 1.8% or less at the
-corner where it is largest. Sign-off still judges the goal of 2.0% (signoff/vxc_tall.toml). The drop will be
-recorded from the static IR estimate with these bump sites on the first placed database of ``vxc_tall``
-(``make ir-estimate LEVEL=vxc_tall``), and then from sign-off's ``ir`` group at SS and the TT and FF corner runs
-of ``make signoff``.
+corner where it is largest. Sign-off still judges the goal of 2.0% (signoff/vxc_tall.toml). The placed estimate
+(``make ir-estimate LEVEL=vxc_tall``, uniform activity) did not foresee the miss of the centered array, since it
+put VDD above VSS. With the centered array the seventh sign-off run read, VDD and VSS: TT 1.40% and 1.76%, SS
+1.69% and 2.13%, FF 1.30% and 1.51%, largest at SS. The array 13 um west is read at 1.61% and 1.65% at SS by the
+trial above; no full run has been made with it.
 
 Unit contracts
 --------------
