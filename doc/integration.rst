@@ -644,17 +644,42 @@ has bit 0 at the lower coordinate.
      - 0.576 or 0.640
 
 Supply enters from 20 bumps, five columns by four rows, VDD and VSS alternating by column as in ``vxc``. Site A1
-lies at x = 27.305 um, y = 10.590 um from the block's lower-left corner, and the array is centered on the
-outline, so the block must be placed with its lower-left corner at a chip bump site minus (27.305, 10.590) um,
-modulo 50 um in each axis. The columns lie at x = 27.305 (VDD), 77.305 (VSS), 127.305 (VDD), 177.305 (VSS) and
-227.305 um (VDD), and the rows A to D at y = 10.590, 60.590, 110.590 and 160.590 um, so the block has 12 VDD
-and 8 VSS bumps. The pads and the grid are those of ``vxc`` (Bumps and the chip's array, Power grid): groups of
-nine 1.8 um M9 strips through each column, and the same straps from M8 down to the M1 and M2 rails. The standing
-array's M4 supply stripes run east-west like those of the banks and are reached from the M5 straps by V4.
+lies at x = 14.305 um, y = 10.590 um from the block's lower-left corner, so the block must be placed with its
+lower-left corner at a chip bump site minus (14.305, 10.590) um, modulo 50 um in each axis. The array is centered
+on the outline in y only and lies 13 um west of center in x, toward the hash banks (doc/spec.rst, Derivative
+vxc_tall), so a block mirrored in x needs its own offset. The columns lie at x = 14.305 (VDD), 64.305 (VSS),
+114.305 (VDD), 164.305 (VSS) and 214.305 um (VDD), and the rows A to D at y = 10.590, 60.590, 110.590 and 160.590
+um, so the block has 12 VDD and 8 VSS bumps. The pads and the grid are those of ``vxc`` (Bumps and the chip's
+array, Power grid): groups of nine 1.8 um M9 strips through each column, eight in the first column, whose ninth
+would lie west of the die, and the same straps from M8 down to the M1 and M2 rails. The standing array's M4
+supply stripes run east-west like those of the banks and are reached from the M5 straps by V4.
 
-``vxc_tall`` has no sign-off run yet, so these notes give no timing, power or drop figure for it, and the
-hand-off folder of ``vxc_tall`` has not been built. Its first routing (runs/vxc_tall_first_route.rst) read
-+32.8 ps setup at SS before the ECO and a largest clock insertion of 333.6 ps, from a flow that has changed since.
+``vxc_tall`` is not signed off, and its hand-off folder has not been built. The seventh sign-off run
+(runs/signoff_seventh.rst), with the bump array then centered (site A1 at 27.305 um), passed every group but the
+power window's goal on the static drop: VSS read 2.13% at SS against 2.0%, at hash bank 0 by the north-west
+corner. That run read, as figures of a layout that is not signed off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``vxc_tall``, seventh run
+   * - setup slack, SS, ``func`` and ``shift``
+     - +5.8 ps and +605.1 ps
+   * - hold slack, FF, both modes
+     - +8.3 ps
+   * - worst label output, SS
+     - +55.1 ps (``lbl_tvalid``, from the core reset's synchronizer)
+   * - clock insertion of ``clk``, SS
+     - 333.3 ps largest, 300.2 ps mean; the SRAM clock pins, the parent array's among them, at most 310.7 ps
+   * - static drop, VDD and VSS, TT / SS / FF
+     - 1.40% and 1.76% / 1.69% and 2.13% / 1.30% and 1.51%
+   * - power in the window, TT / SS / FF
+     - 92.5 / 87.7 / 102.9 mW (estimate)
+
+With the array 13 um west, sign-off's drop scripts on the same final database with the grid built again read
+1.61% (VDD) and 1.65% (VSS) at SS. No full run has been made with it, so these notes will carry the figures of
+the run that signs ``vxc_tall`` off.
 
 Known weaknesses
 ----------------

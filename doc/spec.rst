@@ -662,8 +662,8 @@ run, ``check_power_grid`` found every shape of VDD and VSS connected.
 
 The grid aims to keep the static drop at least 10% under the power window's goal of 2.0%, at 1.8% or less at the
 corner where it is largest. Sign-off still judges the goal of 2.0% (signoff/vxc_tall.toml). The placed estimate
-(``make ir-estimate LEVEL=vxc_tall``, uniform activity) did not foresee the miss of the centered array, since it
-put VDD above VSS. With the centered array the seventh sign-off run read, VDD and VSS: TT 1.40% and 1.76%, SS
+(``make ir-estimate LEVEL=vxc_tall``, uniform activity) read VSS 14% above that of ``vxc``, which was not taken as
+a miss. With the centered array the seventh sign-off run read, VDD and VSS: TT 1.40% and 1.76%, SS
 1.69% and 2.13%, FF 1.30% and 1.51%, largest at SS. The array 13 um west is read at 1.61% and 1.65% at SS by the
 trial above; no full run has been made with it.
 

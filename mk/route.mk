@@ -105,7 +105,7 @@ signoff:
 	  for pid in $$pids; do wait $$pid || failed=1; done; \
 	  for level in $(LEVELS); do \
 	    echo "== $$level (build/$$level/signoff.log)"; \
-	    grep -E '^(SIGNOFF|scan_shift|reset|clock_insertion|slvt|floorplan|ir_) ' build/$$level/signoff.log \
+	    grep -E '^(SIGNOFF|scan_shift|reset|clock_insertion|slvt|floorplan|abstracts|ir_) ' build/$$level/signoff.log \
 	      || tail -n 20 build/$$level/signoff.log; \
 	  done; \
 	  exit $$failed

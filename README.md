@@ -16,7 +16,7 @@ selects the level, and each level builds into `build/LEVEL/`.
 | Level | Die | Starting utilization | Parent array | Status |
 |---|---|---|---|---|
 | `vxc` | 240.678 x 162.000 um | 53.0% | turned, changed abstract | release 1.0, signed off; not ready for hand-off (parent array pin access) |
-| `vxc_tall` | 254.610 x 171.180 um | 47.3% (requirements: 53%) | standing in MX, kit's abstract | built and routed in trial runs, not signed off yet (below) |
+| `vxc_tall` | 254.610 x 171.180 um | 47.3% (requirements: 53%) | standing in MX, kit's abstract | not signed off: the seventh sign-off run failed the static drop goal alone (VSS 2.13% at SS against 2.0%); bump array moved 13 um west since, not yet run (below) |
 
 ![routed layout](doc/vxc_layout.png)
 
@@ -25,11 +25,11 @@ with `PICTURE_ODB=build/vxc/final/vxc_final.odb`), fill left out: the four hash 
 parent array along the north edge, the eight point-store banks along the south edge with their channels, and the
 lanes (blue) in the middle.
 
-![vxc_tall, first routing](doc/vxc_tall_layout.png)
+![vxc_tall, seventh sign-off run](doc/vxc_tall_layout.png)
 
-The second picture shows `vxc_tall` from its first routing, before the ECO (runs/vxc_tall_first_route.rst): the
-parent array standing at the east side, the hash banks at the north-west, the point-store pairs along the south
-edge ending short of the array, and the union-find (red) along the array's pin edge.
+The second picture shows the final database of `vxc_tall` from the seventh sign-off run (runs/signoff_seventh.rst),
+fill left out: the parent array standing at the east side, the hash banks at the north-west, the point-store pairs
+along the south edge ending short of the array, and the union-find (red) along the array's pin edge.
 
 ## Release 1.0
 
@@ -62,38 +62,42 @@ changed copy of the abstract and is not ready for hand-off on that account. `vxc
 requirements' outline: it starts at 47.3% utilization against 53%, because the 3:2 core that holds the standing
 array is set by the array's height (signoff/pending, `outline_vxc_tall`; doc/spec.rst, Derivative vxc_tall).
 
-`vxc_tall` is not signed off yet, and release 1.1 is not made. What its trial runs in the working build folder
-showed (runs/vxc_tall_place.rst, runs/vxc_tall_first_route.rst):
+`vxc_tall` is not signed off, and release 1.1 is not made. The seventh sign-off run, `make signoff` in a fresh
+clone of commit b2c0d1f (runs/signoff_seventh.rst), gave for `vxc_tall`:
 
-- Detailed routing ended with no violation on the kit's abstracts of all 13 macros; sign-off's `macros`,
-  `routing`, `drc`, `lvs`, `placement`, `grid` and `clocks` groups and the die-area goal passed on that database
-  before the ECO, and setup read +32.8 ps at SS.
-- The project's clock insertion check read 333.6 ps after routing (limit 350 ps), after the clock port was moved
-  under the registers' centre and a repeater was put on the trunk.
-- The reset tree's nets, named like their buffers, stopped sign-off's power and drop groups and its extraction of
-  those nets; they are renamed since. The static drop of `vxc_tall` is therefore not measured yet. The placed
-  estimate read no worse than that of `vxc` along the edges.
-- Two detailed routings side by side ran the 48 GB machine out of memory, so `make signoff` now routes the two
-  levels one at a time.
+- **SIGNOFF FAIL** on one item: the power window's goal on the static drop, at most 2.0%, read 2.13% (VSS at SS, at
+  hash bank 0 by the north-west corner). The other 27 groups passed, `macros`, `routing` (0 violations), `drc`
+  and `lvs` on the kit's abstracts of all 13 macros and the die-area goal (43,584 um2, ceiling 45,600) among them,
+  and the project's scan shift, reset, clock insertion (333.3 ps), SLVT, floorplan and abstract checks passed on
+  the same database.
+- With the bump array centred, the hash banks' ground current runs 67 um to the first VSS column. Sign-off's
+  drop scripts on that final database, with the grid built again for each place of the array, read VDD and VSS
+  1.69/2.13% centred, 1.62/1.77% 10 um west and 1.61/1.65% 13 um west. flow/bumps.py now puts the array of
+  `vxc_tall` 13 um west of centre, site A1 at (14.305, 10.590) um; no full run has been made with it.
+- `vxc` got no verdict in that run: its ECO was stopped by the kernel for lack of memory, which drop estimates
+  run beside it outside the flow had taken. Its rebuild within 2% of release 1.0 is not shown.
 
 ## Targets
 
-Figures of `vxc`, from the sixth sign-off run (release 1.0, commit 594aa8e) and its corner runs. `vxc_tall` has no
-sign-off run yet; its outline misses the requirements' starting utilization of 53% (47.3%).
+`vxc`: the sixth sign-off run (release 1.0, commit 594aa8e) and its corner runs. `vxc_tall`: the seventh sign-off
+run (commit b2c0d1f) and its corner runs, with the bump array centred; that run failed the drop goal, so its
+figures are not signed off.
 
-| Item | Target | Measured |
-|---|---|---|
-| Setup and hold | closed in both modes, on both clocks | setup +27.8 ps (SS, `func`); hold +8.9 ps (FF, both modes) |
-| Point input, label output, ring delays | 355 ps, 445 ps, 2.25 ns | met (sign-off `sdc` and `slack`); smallest port slack +29.7 ps setup (`pt_*`, SS), +11.4 ps hold (`pt_*`, FF) |
-| Core clock insertion delay | at most 350 ps, SRAMs included | 309.1 ps largest, 284.4 ps mean, SS (scripts/clock_insertion.tcl) |
-| SLVT share | at most 32% of instances | 1.3% (scripts/check_slvt.py) |
-| Static drop | 2.4% at the workload, 2.0% in the power window, every corner | SS: VDD 1.96%, VSS 1.89%; TT: 1.68%, 1.55%; FF: 1.54%, 1.33% (estimate: SRAM power from the specification) |
-| Power in the window | (sizes the grid) | 87.3 mW SS, 92.0 mW TT, 102.1 mW FF (estimate) |
-| Lane occupancy, dense tile | at least 70% | 75.9% (`test=workload`) |
-| Load rate | one point per cycle | 0.70 random, 1.0 scattered, 0.50 with every slot write in one bank: not met, in signoff/pending |
-| Mutants caught | at least 85% of all, 70% in control logic (sign-off's bars) | 27 of 30 (90%), 18 of 20 in control logic (90%) |
-| Placed cells | about 50,000 | 54,384, fill and taps not counted |
-| Routing, DRC, LVS | clean | clean (0 router violations; DRC on the deck's 85 drawn windows of 425; LVS by tracing, the kit has no deck) |
+| Item | Target | `vxc` (sixth run) | `vxc_tall` (seventh run) |
+|---|---|---|---|
+| Starting utilization | 53% | 53.0% | **47.3%, not met** (signoff/pending, `outline_vxc_tall`) |
+| Die area | `vxc` 38,990 um2; `vxc_tall` at most 45,600 um2 | 38,989.8 um2 | 43,584.1 um2 |
+| Setup and hold | closed in both modes, on both clocks | setup +27.8 ps (SS, `func`); hold +8.9 ps (FF, both modes) | setup +5.8 ps (SS, `func`); hold +8.3 ps (FF, both modes) |
+| Point input, label output, ring delays | 355 ps, 445 ps, 2.25 ns | met (sign-off `sdc` and `slack`); smallest port slack +29.7 ps setup (`pt_*`, SS), +11.4 ps hold (`pt_*`, FF) | met (sign-off `sdc` and `slack`); worst label output +55.1 ps (`lbl_tvalid`, SS) |
+| Core clock insertion delay | at most 350 ps, SRAMs included | 309.1 ps largest, 284.4 ps mean, SS (scripts/clock_insertion.tcl) | 333.3 ps largest, 300.2 ps mean; SRAM pins up to 310.7 ps |
+| SLVT share | at most 32% of instances | 1.3% (scripts/check_slvt.py) | 1.3% |
+| Static drop | 2.4% at the workload, 2.0% in the power window, every corner | SS: VDD 1.96%, VSS 1.89%; TT: 1.68%, 1.55%; FF: 1.54%, 1.33% (estimate: SRAM power from the specification) | SS: VDD 1.69%, **VSS 2.13%, goal not met**; TT: 1.40%, 1.76%; FF: 1.30%, 1.51% (estimate) |
+| Power in the window | (sizes the grid) | 87.3 mW SS, 92.0 mW TT, 102.1 mW FF (estimate) | 87.7 mW SS, 92.5 mW TT, 102.9 mW FF (estimate) |
+| Lane occupancy, dense tile | at least 70% | 75.9% (`test=workload`) | 75.9% |
+| Load rate | one point per cycle | 0.70 random, 1.0 scattered, 0.50 with every slot write in one bank: not met, in signoff/pending | the same RTL: not met |
+| Mutants caught | at least 85% of all, 70% in control logic (sign-off's bars) | 27 of 30 (90%), 18 of 20 in control logic (90%) | the same |
+| Placed cells | about 50,000 | 54,384, fill and taps not counted | 54,662 |
+| Routing, DRC, LVS | clean | clean (0 router violations; DRC on the deck's 85 drawn windows of 425; LVS by tracing, the kit has no deck) | clean (0 router violations; DRC on 94 drawn windows of 468; LVS by tracing), all macros on the kit's abstracts |
 
 ## Hand-off
 
@@ -125,7 +129,7 @@ module and the ORFS ASAP7 platform at `$FLOW_HOME`.
 | `make bench` | the ten top-level testbench runs |
 | `make unit` | the unit benches, the clock-gate bench (`make unit-clock-gates`) among them |
 | `make synth`, then `make floorplan`, `make place`, `make scan`, `make cts`, `make repair`, `make route`, `make eco`, `make final`, `make gds`, `make views`, each with `LEVEL=vxc` (the default) or `LEVEL=vxc_tall` | the shared synthesis into `build/vxc/synth/`, then the flow stages, each saving its database under `build/LEVEL/`; a stage is redone when the content of its scripts or of an earlier stage's inputs changes |
-| `make signoff` | both levels side by side: every stage to GDS, then the sign-off command with `--record` (one level at a time), its power and drop groups at TT, SS and FF, and the project's own checks; `build/LEVEL/signoff.log` holds each level's output |
+| `make signoff` | both levels side by side: every stage to GDS, then the sign-off command (one level at a time; `vxc` compared with its record of release 1.0, `vxc_tall` with `--record`), its power and drop groups at TT, SS and FF, and the project's own checks; `build/LEVEL/signoff.log` holds each level's output |
 | `make handoff` | the hand-off folder of each level, `build/handoff/LEVEL/`, from the database of `make signoff` (`LEVEL=...` for one) |
 | `make parent-trial` | the routed `vxc` layout on the kit's abstract of the parent array, with the two landing vias, judged by sign-off |
 | `make picture` | the layout picture of a level, `doc/LEVEL_layout.png` |
@@ -141,14 +145,16 @@ mutants are caught by the top-level testbench and a third by a unit testbench; C
 
 Open:
 
-- **vxc_tall is not signed off.** Its first full clean-checkout `make signoff` with both levels, `--release` on
-  it, its hand-off and release 1.1 are still to be run. Its static drop at TT, SS and FF, its power, and the
-  project's scan, reset, SLVT and floorplan checks on a routed `vxc_tall` database have not been run.
+- **vxc_tall is not signed off.** The seventh sign-off run failed its static drop goal (VSS 2.13% at SS against
+  2.0%, and the aim of 1.8%). The bump array is now 13 um west of centre, which sign-off's drop scripts read at
+  1.61% and 1.65% on that run's final database with the grid rebuilt; a clean-checkout `make signoff` with it, `--release`,
+  the hand-off and release 1.1 are still to be run. Its setup margin is thin: +5.8 ps at SS, on a hash bank's read
+  into the scheduler's list registers.
 - **vxc_tall outline.** 47.3% starting utilization against the requirements' 53% (signoff/pending,
   `outline_vxc_tall`).
 - **vxc after the shared changes.** The reset tree and the trunk repeater change shared scripts, so `vxc` must be
-  rebuilt in full and held within 2% of release 1.0 by the same clean-checkout run. Through the repair stage it
-  read +18.9 ps setup and +10.0 ps hold (estimated); its routing was stopped to free memory for `vxc_tall`.
+  rebuilt in full and held within 2% of release 1.0 by the same clean-checkout run. In the seventh run it routed
+  with 0 violations, and its ECO was stopped by the kernel for lack of memory (runs/signoff_seventh.rst).
 - **Parent array pin access (`vxc`).** The layout of `vxc` reaches the parent array's pins on M5 of a copy of its abstract, and
   sign-off judged it against that copy. The kit's macro has the pins on M4. Three ways to reach them break the
   macro's M4 obstruction or the M4 rules, and the array does not fit the fixed outline standing
@@ -162,14 +168,14 @@ Open:
   three, proved on the unit (runs/mutant_survivors.rst). Mutant 14 is caught by `make unit-clock-gates`, which
   sign-off does not count. The directed run's label-latency check holds the frozen RTL's 311 cycles, which the
   specification does not state. Entry 3 of the hasher's write queue is never written.
-- CI takes 32 minutes with both levels (`.ci/run` in a fresh clone of commit 986a4dc with the two-level CI of
-  commit 2461150 applied, empty HOME: 12 steps passed in 1,892 s, the machine shared with other runs), over the requirements' aim of 20; synthesis and timing-driven
-  global placement take most of it.
+- CI takes 36 minutes with both levels (the landing CI of commit b9998ae passed in 2,163 s; `.ci/run` in a fresh
+  clone of commit 986a4dc with the two-level CI applied gave 12 steps in 1,892 s), over the requirements' aim of
+  20; synthesis and timing-driven global placement take most of it.
 - The kit's fast-corner views of some XOR, XNOR and half-adder cells lack arcs that the slow views have
   (STA-1111). The SRAM timing views are typical only and their power is the specification's estimate, so paths
   through the SRAMs and every power and drop figure are estimates. The SS and FF parasitics come from the kit's
   single RC model.
-- VDD's drop at SS is close to the power window's goal (1.96% against 2.0% in the sixth run).
+- VDD's drop of `vxc` at SS is close to the power window's goal (1.96% against 2.0% in the sixth run).
 - The release was signed off on the changed abstract of the parent array. `make parent-trial` on the same
   database, on the kit's abstract with either landing via, passes `macros`, `lvs` and `drc` and fails `routing`
   (178 or 267 M4 shorts into the macro's obstruction, and other M4 rules; runs/release_1_0.rst).
