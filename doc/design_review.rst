@@ -287,9 +287,10 @@ Findings on the derivative vxc_tall
 
 The plan of the derivative ``vxc_tall`` was reviewed in the same way, with the requirements, the plan, the locked
 limits and the project as it stood. The last column names the run or check that covers each fix, and what the
-seventh sign-off run (runs/signoff_seventh.rst), the first clean-checkout ``make signoff`` of both levels, showed
-of it. That run failed ``vxc_tall`` on its drop goal and gave ``vxc`` no verdict, so every row stays open until
-a run with both levels passing.
+eighth sign-off run (runs/signoff_eighth.rst), the second clean-checkout ``make signoff`` of both levels, showed
+of it. That run signed ``vxc_tall`` off and failed ``vxc`` on one hold path in ``shift`` mode, so the rows that
+need both levels stay open. The seventh run before it (runs/signoff_seventh.rst) failed ``vxc_tall`` on its drop
+goal and gave ``vxc`` no verdict.
 
 .. list-table::
    :header-rows: 1
@@ -310,17 +311,19 @@ a run with both levels passing.
        project's checks. The array stands in MX with its pins still west, so its clock pin is 1.9 um above its
        south end, about 134 um from the ``clk`` port in the floorplan (doc/spec.rst, Derivative vxc_tall).
      - the clean-checkout ``make signoff`` of both levels; scripts/clock_insertion.tcl on the clock tree and
-       final databases of ``vxc_tall``, the parent array's clock pin included. Seventh run: the project's checks
-       and corner runs ran on ``vxc_tall`` and passed, clock insertion 333.3 ps at most, the 13 SRAM clock pins
-       at most 310.7 ps; ``vxc_tall`` wrote its own record rows; ``vxc`` did not reach sign-off (open)
+       final databases of ``vxc_tall``, the parent array's clock pin included. Eighth run: the project's checks
+       and corner runs ran on both levels and passed; ``vxc_tall`` clock insertion 332.4 ps at most, the 13 SRAM
+       clock pins at most 311.6 ps; ``vxc_tall`` wrote its own 20 record rows, which its ``--release`` run
+       compared; ``vxc`` failed one shift-mode hold path, so its row waits for a run that passes both levels
+       (its project checks and corner runs passed) (open)
    * - D2
      - ``make handoff`` and ``make ci`` read only ``vxc``, whose layout has 89 opens on the kit's abstract, so
        the wrong block would be delivered and the shared stages reach ``vxc_tall`` untested.
      - serious
      - ``make handoff`` builds a folder for each level. CI places both levels side by side and runs
        ``signoff run --early`` and the floorplan check on each.
-     - the CI log with both levels (CI of commit b9998ae passed in 2,163 s); the hand-off manifest of
-       ``vxc_tall``, not built yet since its sign-off failed (open)
+     - the CI log with both levels (landing CI of commit 92d7570 passed in 2,042 s); the hand-off manifest of
+       ``vxc_tall`` from the eighth run, 45 files from the signed-off database (runs/signoff_eighth.rst)
    * - D3
      - "Only the floorplan and the grid differ" is false. Every stage's setup and the GDS merge read the turned
        abstract unless told otherwise, the floorplan check holds the core and parent orientation of ``vxc``,
@@ -330,8 +333,8 @@ a run with both levels passing.
      - The level also selects the parent array's abstract (setup, GDS merge, ``[[macro]]``), the floorplan
        check's figures and the sign-off sources. Nothing in the ``vxc_tall`` build reads a changed abstract.
      - sign-off ``macros``, ``lvs``, ``routing`` and ``drc`` of ``vxc_tall`` on the kit's abstract in the
-       clean-checkout ``make signoff``; scripts/check_abstracts.py on build/vxc_tall. Seventh run: all four
-       groups passed with no abstract named, and the check passed (16 logs, 13 read LEFs, each the kit's)
+       clean-checkout ``make signoff``; scripts/check_abstracts.py on build/vxc_tall. Eighth run: all four
+       groups passed with no abstract named, and the check passed (15 logs, 13 read LEFs, each the kit's)
    * - D4
      - A rebuild of ``vxc`` through placement cannot see a change to the clock tree, repair, route or final
        scripts, and the margins of release 1.0 are thin (drop 1.96% against 2.0% at SS, setup +27.8 ps, hold
@@ -340,8 +343,10 @@ a run with both levels passing.
      - After the last change to a shared script, the clean-checkout ``make signoff`` rebuilds ``vxc`` in full,
        and its ``record`` group holds its figures within 2% of those of release 1.0.
      - the ``vxc`` verdict and ``record`` group of that run, which ``make signoff`` now runs without
-       ``--record`` so that the group compares. Seventh run: not reached, the ``vxc`` ECO was stopped for lack
-       of memory (open)
+       ``--record`` so that the group compares. Eighth run: ``vxc`` was rebuilt in full and its ``record`` group
+       passed, each of 20 figures within 2% of release 1.0 (setup +30.5 ps against +27.8, power 87.28 against
+       87.27 mW; outside the record, drop at SS 1.96% as in release 1.0); its verdict is FAIL on one hold path of ``shift`` mode,
+       -4.1 ps, which the next run is to show closed (open)
    * - D5
      - ``vxc_tall`` starts below the requirements' 53% utilization (47.3% at its floorplan stage), and a SIGNOFF
        PASS against its own limits would read as meeting the requirements.

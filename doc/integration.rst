@@ -7,10 +7,12 @@ built flat in ASAP7 with 13 SRAM macros, runs its core at 888 ps on ``clk`` and 
 the ports and the registers are defined in the specification and the interface description. These notes give what
 chip integration needs beyond them.
 
-These notes describe release 1.0 (commit 594aa8e), the level ``vxc``, and then the derivative ``vxc_tall``
-(Derivative vxc_tall). The outline, pins, bumps, grid, constraints and every timing,
-power and drop figure below were read by ``make handoff`` from the final database of the sixth sign-off run, the
-clean-checkout ``make signoff`` that the release rests on (runs/signoff_sixth.rst, runs/release_1_0.rst).
+These notes describe release 1.0 (commit 594aa8e), the level ``vxc``, and then the derivative ``vxc_tall`` at
+commit 92d7570 (Derivative vxc_tall), which is the level that chip integration is to take: its layout
+reaches every macro on the kit's abstract. Up to that section, the outline, pins, bumps, grid, constraints and
+every timing, power and drop figure were read by ``make handoff`` from the final database of the sixth sign-off
+run, the clean-checkout ``make signoff`` that release 1.0 rests on (runs/signoff_sixth.rst,
+runs/release_1_0.rst); the derivative's figures come from the eighth sign-off run (runs/signoff_eighth.rst).
 
 Hand-off views
 --------------
@@ -654,32 +656,32 @@ array, Power grid): groups of nine 1.8 um M9 strips through each column, eight i
 would lie west of the die, and the same straps from M8 down to the M1 and M2 rails. The standing array's M4
 supply stripes run east-west like those of the banks and are reached from the M5 straps by V4.
 
-``vxc_tall`` is not signed off, and its hand-off folder has not been built. The seventh sign-off run
-(runs/signoff_seventh.rst), with the bump array then centered (site A1 at 27.305 um), passed every group but the
-power window's goal on the static drop: VSS read 2.13% at SS against 2.0%, at hash bank 0 by the north-west
-corner. That run read, as figures of a layout that is not signed off:
+The eighth sign-off run (runs/signoff_eighth.rst), ``make signoff`` in a fresh clone of commit 92d7570, gave
+SIGNOFF PASS for ``vxc_tall`` with every macro on the kit's abstract, and ``make handoff`` built its folder from
+that database (build/handoff/vxc_tall/, the same files as for ``vxc``). It is not yet release 1.1: in the same
+run ``vxc`` failed one hold path of ``shift`` mode, and the release waits for one run of one commit that passes
+both levels. Its figures, from that run:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``vxc_tall``, seventh run
+     - ``vxc_tall``, eighth run
    * - setup slack, SS, ``func`` and ``shift``
-     - +5.8 ps and +605.1 ps
+     - +3.3 ps and +605.6 ps
    * - hold slack, FF, both modes
-     - +8.3 ps
+     - +8.6 ps
    * - worst label output, SS
-     - +55.1 ps (``lbl_tvalid``, from the core reset's synchronizer)
+     - +56.7 ps (``lbl_tvalid``, from the core reset's synchronizer)
    * - clock insertion of ``clk``, SS
-     - 333.3 ps largest, 300.2 ps mean; the SRAM clock pins, the parent array's among them, at most 310.7 ps
+     - 332.4 ps largest, 301.0 ps mean; the SRAM clock pins, the parent array's among them, at most 311.6 ps
    * - static drop, VDD and VSS, TT / SS / FF
-     - 1.40% and 1.76% / 1.69% and 2.13% / 1.30% and 1.51%
+     - 1.37% and 1.33% / 1.65% and 1.61% / 1.23% and 1.16%
    * - power in the window, TT / SS / FF
      - 92.5 / 87.7 / 102.9 mW (estimate)
 
-With the array 13 um west, sign-off's drop scripts on the same final database with the grid built again read
-1.61% (VDD) and 1.65% (VSS) at SS. No full run has been made with it, so these notes will carry the figures of
-the run that signs ``vxc_tall`` off.
+The worst setup path at SS runs from hash bank 0's read data through a decode to the scheduler's list registers,
+with 3.3 ps to spare, the thinnest margin of either level (Known weaknesses).
 
 Known weaknesses
 ----------------
@@ -687,12 +689,15 @@ Known weaknesses
 * The load rate falls to 0.50 point per cycle when every slot write of a tile falls in one hash bank, below the
   requirement of one point per cycle. The specification guarantees one point every two cycles for any order of
   voxels. This miss stands in the pending list of the sign-off configuration.
-* The block connects to the parent array's pins only on the changed abstract described above.
+* ``vxc`` connects to the parent array's pins only on the changed abstract described above; ``vxc_tall`` connects
+  on the kit's abstract.
 * Five of the 51 mutants of the default draw survive the top-level testbench. Each changes no port, which is
   argued in full and, for three of them, proved on the unit (runs/mutant_survivors.rst).
 * The kit's fast-corner views of some XOR, XNOR and half-adder cells lack arcs that the slow views have
   (STA-1111), so paths through those arcs are not timed at FF.
-* The largest drop is VDD at SS by the south edge, 1.96% against the power window's goal of 2.0%. The block
+* ``vxc_tall`` closes setup at SS with 3.3 ps to spare, on a hash bank's read into the scheduler's list
+  registers, and the SRAM's timing view on that path is typical only with the SDC's 10% derate.
+* The largest drop of ``vxc`` is VDD at SS by the south edge, 1.96% against the power window's goal of 2.0%. The block
   has six VSS bumps against nine VDD, and its VSS bounce is largest along the west edge.
 * The abstract's obstructions stop 1.39 um short of the north edge (see Layers).
 * The SS and FF parasitics are one extraction, so the spread of wire resistance and capacitance between corners is

@@ -618,7 +618,8 @@ therefore placed on M6 over the array, which obstructs M1 to M4 only, and the la
 of the array. The wire from the nearest row to the die edge is about 25 um of M6, which adds about 3 ps of delay
 into the 8 fF port load (an Elmore estimate with the kit's M6 resistance and capacitance per micron), against
 the 418 ps that the 445 ps output delay leaves (Timing budgets). The worst ``lbl_*`` output path of the
-``vxc_tall`` sign-off run checks this choice, and its slack is recorded with that run.
+``vxc_tall`` sign-off run checks this choice: in the eighth sign-off run it is
+``lbl_tvalid`` with +56.7 ps at SS, from the core reset's synchronizer (runs/signoff_eighth.rst).
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -664,8 +665,9 @@ The grid aims to keep the static drop at least 10% under the power window's goal
 corner where it is largest. Sign-off still judges the goal of 2.0% (signoff/vxc_tall.toml). The placed estimate
 (``make ir-estimate LEVEL=vxc_tall``, uniform activity) read VSS 14% above that of ``vxc``, which was not taken as
 a miss. With the centered array the seventh sign-off run read, VDD and VSS: TT 1.40% and 1.76%, SS
-1.69% and 2.13%, FF 1.30% and 1.51%, largest at SS. The array 13 um west is read at 1.61% and 1.65% at SS by the
-trial above; no full run has been made with it.
+1.69% and 2.13%, FF 1.30% and 1.51%, largest at SS. With the array 13 um west, the eighth sign-off run
+(runs/signoff_eighth.rst) read TT 1.37% and 1.33%, SS 1.65% and 1.61%, FF 1.23% and 1.16%: largest at SS, and
+under the aim of 1.8% at every corner.
 
 Unit contracts
 --------------

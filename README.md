@@ -16,7 +16,7 @@ selects the level, and each level builds into `build/LEVEL/`.
 | Level | Die | Starting utilization | Parent array | Status |
 |---|---|---|---|---|
 | `vxc` | 240.678 x 162.000 um | 53.0% | turned, changed abstract | release 1.0, signed off; not ready for hand-off (parent array pin access) |
-| `vxc_tall` | 254.610 x 171.180 um | 47.3% (requirements: 53%) | standing in MX, kit's abstract | not signed off: the seventh sign-off run failed the static drop goal alone (VSS 2.13% at SS against 2.0%); bump array moved 13 um west since, not yet run (below) |
+| `vxc_tall` | 254.610 x 171.180 um | 47.3% (requirements: 53%) | standing in MX, kit's abstract | signed off by the command at commit 92d7570 and handed off; the level that chip integration is to take; release 1.1 not made, since `vxc` failed in the same run (below) |
 
 ![routed layout](doc/vxc_layout.png)
 
@@ -25,10 +25,11 @@ with `PICTURE_ODB=build/vxc/final/vxc_final.odb`), fill left out: the four hash 
 parent array along the north edge, the eight point-store banks along the south edge with their channels, and the
 lanes (blue) in the middle.
 
-![vxc_tall, seventh sign-off run](doc/vxc_tall_layout.png)
+![vxc_tall, eighth sign-off run](doc/vxc_tall_layout.png)
 
-The second picture shows the final database of `vxc_tall` from the seventh sign-off run (runs/signoff_seventh.rst),
-fill left out: the parent array standing at the east side, the hash banks at the north-west, the point-store pairs
+The second picture shows the final database of `vxc_tall` from the eighth sign-off run
+(runs/signoff_eighth.rst), fill left out; it is the seventh run's picture byte for byte, since the bump array's
+move changed no cell's place: the parent array standing at the east side, the hash banks at the north-west, the point-store pairs
 along the south edge ending short of the array, and the union-find (red) along the array's pin edge.
 
 ## Release 1.0
@@ -56,42 +57,46 @@ The RTL is frozen at commit 0a12e6e.
 
 ## vxc_tall, the derivative
 
-Chip integration is to take `vxc_tall` once it is signed off, because it is the level whose layout connects to
-the parent array on the kit's own abstract, with no condition on the memory; `vxc` reaches the array only on a
-changed copy of the abstract and is not ready for hand-off on that account. `vxc_tall` does not meet the
-requirements' outline: it starts at 47.3% utilization against 53%, because the 3:2 core that holds the standing
-array is set by the array's height (signoff/pending, `outline_vxc_tall`; doc/spec.rst, Derivative vxc_tall).
+**`vxc_tall` is the level that chip integration is to take**: its layout
+connects to every macro, the parent array included, on the kit's own abstract, with no condition on the memory;
+`vxc` reaches the array only on a changed copy of the abstract and is not ready for hand-off on that account.
+`vxc_tall` does not meet the requirements' outline: it starts at 47.3% utilization against 53%, because the 3:2
+core that holds the standing array is set by the array's height (signoff/pending, `outline_vxc_tall`;
+doc/spec.rst, Derivative vxc_tall).
 
-`vxc_tall` is not signed off, and release 1.1 is not made. The seventh sign-off run, `make signoff` in a fresh
-clone of commit b2c0d1f (runs/signoff_seventh.rst), gave for `vxc_tall`:
+The eighth sign-off run, `make signoff` in a fresh clone of commit 92d7570 with an empty build folder, an empty
+HOME and the locked limits in place (runs/signoff_eighth.rst), gave:
 
-- **SIGNOFF FAIL** on one item: the power window's goal on the static drop, at most 2.0%, read 2.13% (VSS at SS, at
-  hash bank 0 by the north-west corner). The other 27 groups passed, `macros`, `routing` (0 violations), `drc`
-  and `lvs` on the kit's abstracts of all 13 macros and the die-area goal (43,584 um2, ceiling 45,600) among them,
-  and the project's scan shift, reset, clock insertion (333.3 ps), SLVT, floorplan and abstract checks passed on
-  the same database.
-- With the bump array centred, the hash banks' ground current runs 67 um to the first VSS column. Sign-off's
-  drop scripts on that final database, with the grid built again for each place of the array, read VDD and VSS
-  1.69/2.13% centred, 1.62/1.77% 10 um west and 1.61/1.65% 13 um west. flow/bumps.py now puts the array of
-  `vxc_tall` 13 um west of centre, site A1 at (14.305, 10.590) um; no full run has been made with it.
-- `vxc` got no verdict in that run: its ECO was stopped by the kernel for lack of memory, which drop estimates
-  run beside it outside the flow had taken. Its rebuild within 2% of release 1.0 is not shown.
+- `vxc_tall`: **SIGNOFF PASS**, 28 groups passed, the `lock` group, the die-area goal (43,584 um2, ceiling
+  45,600) and the drop goal (1.65% at SS, goal 2.0%) among them, and `macros`, `routing` (0 violations), `drc`
+  and `lvs` on the kit's abstracts of all 13 macros. The project's scan shift, reset, clock insertion (332.4 ps),
+  SLVT, floorplan and abstract checks passed on the same database.
+- `signoff run signoff/vxc_tall.toml --release` on that database: **SIGNOFF PASS**, 29 groups passed,
+  nothing named open.
+- `make handoff LEVEL=vxc_tall` built its folder, 45 files, from the signed-off database.
+- `vxc`: **SIGNOFF FAIL** on one hold path in `shift` mode at FF, `rst_n` to the core reset synchronizer's first
+  stage, -4.1 ps: the ECO's shift session left it at +10 ps, and routing every net again in the functional
+  session moved it by 14 ps. The other 28 groups passed, and its `record` group held all 20 recorded
+  figures within 2% of release 1.0.
+
+**Release 1.1 is not made**, since it needs both levels to pass in one clean-checkout run. flow/reset_tree.tcl
+now puts three buffers in front of the synchronizer's first stage at placement, which gives that path its margin
+before any ECO; no full run has been made with it.
 
 ## Targets
 
-`vxc`: the sixth sign-off run (release 1.0, commit 594aa8e) and its corner runs. `vxc_tall`: the seventh sign-off
-run (commit b2c0d1f) and its corner runs, with the bump array centred; that run failed the drop goal, so its
-figures are not signed off.
+`vxc`: the sixth sign-off run (release 1.0, commit 594aa8e) and its corner runs. `vxc_tall`: the eighth sign-off
+run (commit 92d7570) and its corner runs, which signed it off.
 
-| Item | Target | `vxc` (sixth run) | `vxc_tall` (seventh run) |
+| Item | Target | `vxc` (sixth run) | `vxc_tall` (eighth run) |
 |---|---|---|---|
 | Starting utilization | 53% | 53.0% | **47.3%, not met** (signoff/pending, `outline_vxc_tall`) |
 | Die area | `vxc` 38,990 um2; `vxc_tall` at most 45,600 um2 | 38,989.8 um2 | 43,584.1 um2 |
-| Setup and hold | closed in both modes, on both clocks | setup +27.8 ps (SS, `func`); hold +8.9 ps (FF, both modes) | setup +5.8 ps (SS, `func`); hold +8.3 ps (FF, both modes) |
-| Point input, label output, ring delays | 355 ps, 445 ps, 2.25 ns | met (sign-off `sdc` and `slack`); smallest port slack +29.7 ps setup (`pt_*`, SS), +11.4 ps hold (`pt_*`, FF) | met (sign-off `sdc` and `slack`); worst label output +55.1 ps (`lbl_tvalid`, SS) |
-| Core clock insertion delay | at most 350 ps, SRAMs included | 309.1 ps largest, 284.4 ps mean, SS (scripts/clock_insertion.tcl) | 333.3 ps largest, 300.2 ps mean; SRAM pins up to 310.7 ps |
+| Setup and hold | closed in both modes, on both clocks | setup +27.8 ps (SS, `func`); hold +8.9 ps (FF, both modes) | setup +3.3 ps (SS, `func`); hold +8.6 ps (FF, both modes) |
+| Point input, label output, ring delays | 355 ps, 445 ps, 2.25 ns | met (sign-off `sdc` and `slack`); smallest port slack +29.7 ps setup (`pt_*`, SS), +11.4 ps hold (`pt_*`, FF) | met (sign-off `sdc` and `slack`); worst label output +56.7 ps (`lbl_tvalid`, SS) |
+| Core clock insertion delay | at most 350 ps, SRAMs included | 309.1 ps largest, 284.4 ps mean, SS (scripts/clock_insertion.tcl) | 332.4 ps largest, 301.0 ps mean; SRAM pins up to 311.6 ps |
 | SLVT share | at most 32% of instances | 1.3% (scripts/check_slvt.py) | 1.3% |
-| Static drop | 2.4% at the workload, 2.0% in the power window, every corner | SS: VDD 1.96%, VSS 1.89%; TT: 1.68%, 1.55%; FF: 1.54%, 1.33% (estimate: SRAM power from the specification) | SS: VDD 1.69%, **VSS 2.13%, goal not met**; TT: 1.40%, 1.76%; FF: 1.30%, 1.51% (estimate) |
+| Static drop | 2.4% at the workload, 2.0% in the power window, every corner | SS: VDD 1.96%, VSS 1.89%; TT: 1.68%, 1.55%; FF: 1.54%, 1.33% (estimate: SRAM power from the specification) | SS: VDD 1.65%, VSS 1.61%; TT: 1.37%, 1.33%; FF: 1.23%, 1.16% (estimate) |
 | Power in the window | (sizes the grid) | 87.3 mW SS, 92.0 mW TT, 102.1 mW FF (estimate) | 87.7 mW SS, 92.5 mW TT, 102.9 mW FF (estimate) |
 | Lane occupancy, dense tile | at least 70% | 75.9% (`test=workload`) | 75.9% |
 | Load rate | one point per cycle | 0.70 random, 1.0 scattered, 0.50 with every slot write in one bank: not met, in signoff/pending | the same RTL: not met |
@@ -104,7 +109,8 @@ figures are not signed off.
 `make handoff`, after `make signoff`, writes `build/handoff/LEVEL/` for each level from its final database. None of
 it is committed.
 For release 1.0 it ran on the sixth run's database in the clean clone and wrote 45 files in 395 s
-(runs/release_1_0.rst lists them).
+(runs/release_1_0.rst lists them); `make handoff LEVEL=vxc_tall` on the eighth run's database of `vxc_tall`
+wrote the same 45 files in 363 s (runs/signoff_eighth.rst).
 
 | Folder | Content |
 |---|---|
@@ -143,18 +149,26 @@ largest; the ECO checks slew on the extracted wires of its own route and keeps t
 mutants are caught by the top-level testbench and a third by a unit testbench; CI runs its steps side by side;
 `make handoff` builds the hand-off folder from the signed-off database.
 
+Closed for `vxc_tall` in the eighth sign-off run: `vxc_tall` stands the parent array on the kit's abstract and signs off with every macro on
+the kit's abstracts; its bump array lies 13 um west of centre, which brought the static drop at SS from 2.13%
+(VSS, seventh run) to 1.65% (VDD, eighth run), under the aim of 1.8%; one flow builds both levels, and
+`make signoff`, `make handoff` and CI run both; the core reset's fanout is a balanced tree built at placement.
+
 Open:
 
-- **vxc_tall is not signed off.** The seventh sign-off run failed its static drop goal (VSS 2.13% at SS against
-  2.0%, and the aim of 1.8%). The bump array is now 13 um west of centre, which sign-off's drop scripts read at
-  1.61% and 1.65% on that run's final database with the grid rebuilt; a clean-checkout `make signoff` with it, `--release`,
-  the hand-off and release 1.1 are still to be run. Its setup margin is thin: +5.8 ps at SS, on a hash bank's read
-  into the scheduler's list registers.
+- **Release 1.1 is not made.** In the eighth sign-off run `vxc_tall` passed, its `--release` run passed and its
+  hand-off was built, and `vxc` failed one hold path (above); the release needs both levels to pass in one
+  clean-checkout run. The commits after 92d7570 add the delay buffers of `vxc` in flow/reset_tree.tcl, which
+  leave the flow of `vxc_tall` as it was, and documents.
+- **vxc_tall setup margin.** `vxc_tall` closes setup at SS with +3.3 ps, on a hash bank's read into the
+  scheduler's list registers through a decode and three placement buffers (runs/signoff_eighth.rst); the SRAM's
+  timing view on that path is typical only.
 - **vxc_tall outline.** 47.3% starting utilization against the requirements' 53% (signoff/pending,
   `outline_vxc_tall`).
-- **vxc after the shared changes.** The reset tree and the trunk repeater change shared scripts, so `vxc` must be
-  rebuilt in full and held within 2% of release 1.0 by the same clean-checkout run. In the seventh run it routed
-  with 0 violations, and its ECO was stopped by the kernel for lack of memory (runs/signoff_seventh.rst).
+- **vxc after the shared changes.** The eighth run rebuilt `vxc` in full; its `record` group held every recorded
+  figure within 2% of release 1.0, and it failed one hold path of `shift` mode at FF (`rst_n` to the core reset
+  synchronizer's first stage, -4.1 ps; runs/signoff_eighth.rst). The delay now put in front of that stage at
+  placement is to be shown by the next clean-checkout `make signoff`, which release 1.1 waits for.
 - **Parent array pin access (`vxc`).** The layout of `vxc` reaches the parent array's pins on M5 of a copy of its abstract, and
   sign-off judged it against that copy. The kit's macro has the pins on M4. Three ways to reach them break the
   macro's M4 obstruction or the M4 rules, and the array does not fit the fixed outline standing
@@ -168,9 +182,9 @@ Open:
   three, proved on the unit (runs/mutant_survivors.rst). Mutant 14 is caught by `make unit-clock-gates`, which
   sign-off does not count. The directed run's label-latency check holds the frozen RTL's 311 cycles, which the
   specification does not state. Entry 3 of the hasher's write queue is never written.
-- CI takes 36 minutes with both levels (the landing CI of commit b9998ae passed in 2,163 s; `.ci/run` in a fresh
-  clone of commit 986a4dc with the two-level CI applied gave 12 steps in 1,892 s), over the requirements' aim of
-  20; synthesis and timing-driven global placement take most of it.
+- CI takes 34 to 36 minutes with both levels (the landing CI of commit 92d7570 passed in 2,042 s, that of
+  b9998ae in 2,163 s), over the requirements' aim of 20; synthesis and timing-driven global placement take most
+  of it.
 - The kit's fast-corner views of some XOR, XNOR and half-adder cells lack arcs that the slow views have
   (STA-1111). The SRAM timing views are typical only and their power is the specification's estimate, so paths
   through the SRAMs and every power and drop figure are estimates. The SS and FF parasitics come from the kit's
