@@ -59,6 +59,44 @@ foreach iterm [loads_past_buffers [output_net $first_stage] ignored] {
 }
 set second_stage [register_load $second_loads "[$first_stage getName] output"]
 
+# Hold delay at the first stage's D pin. In shift mode rst_n is timed for hold from the register of mean clock
+# arrival, and the first stage's clock arrives about 30 ps after it at FF. In vxc the path stays over the
+# repair stage's 10 ps margin on placement estimates, so nothing buffers it before routing: the ECO's shift
+# session found -3.6 ps on the routed wires and repaired it to 10 ps, and routing every net again in the
+# functional session took it to -4.1 ps in the eighth sign-off run (runs/signoff_eighth.rst). Three buffers
+# beside the register, about 35 ps at FF, give it that margin from placement on. In vxc_tall the path reads
+# -51 ps at the repair stage, which buffers it to 10 ps, so buffers here would only stand in for the repair's;
+# it gets none, and its signed-off layout of that run is built unchanged. The buffers cost nothing in
+# functional mode, where the path has no hold check and a bound of one core period (constraints/vxc_func.sdc).
+set reset_delay_cells [dict get {vxc 3 vxc_tall 0} $level]
+if {$reset_delay_cells > 0} {
+  set first_d [$first_stage findITerm D]
+  set first_d_net [$first_d getNet]
+  set first_box [$first_stage getBBox]
+  set first_x [expr {([$first_box xMin] + [$first_box xMax]) / 2}]
+  set first_y [expr {([$first_box yMin] + [$first_box yMax]) / 2}]
+  $first_d disconnect
+  set delay_load $first_d
+  set delay_nets {}
+  for {set index [expr {$reset_delay_cells - 1}]} {$index >= 0} {incr index -1} {
+    set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set delay_inst [odb::dbInst_create $block $delay_master reset_sync_delay_$index]
+    $delay_inst setLocation [expr {$first_x - [$delay_master getWidth] / 2}] [expr {$first_y - [$delay_master getHeight] / 2}]
+    $delay_inst setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block reset_sync_delay_${index}_out]
+    [$delay_inst findITerm Y] connect $delay_net
+    $delay_load connect $delay_net
+    lappend delay_nets $delay_net
+    set delay_load [$delay_inst findITerm A]
+  }
+  $delay_load connect $first_d_net
+  # dont-touch, so that repair neither removes the chain nor buffers its nets again
+  foreach net $delay_nets {
+    $net setDoNotTouch 1
+  }
+  puts "reset tree: $reset_delay_cells delay buffers before [$first_stage getName]/D"
+}
+
 # The synchronized reset passes the test-mode bypass before it fans out, so the walk follows single
 # loads from the second stage until a net reaches at least this many pins.
 set minimum_sinks 1000
