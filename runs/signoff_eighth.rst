@@ -287,7 +287,9 @@ placement, on nets kept from repair, so that the path starts with about three bu
 path at -51 ps on placement estimates and buffers it to its 10 ps margin, so there the three buffers would only
 stand in for the repair's; ``vxc_tall`` gets none, and its flow is the signed-off one unchanged. A placement of
 ``vxc_tall`` with three buffers, made to see this, read the path at -15.9 ps before repair, against -50.8 ps
-without, so the three buffers give about 35 ps on placement estimates. No routed run has been made with them.
+without, so the three buffers give about 35 ps on placement estimates. At the commit that adds them, the placed
+database of ``vxc_tall`` is byte for byte that of this run, and on the placed ``vxc`` the CI's checks,
+``signoff run --early`` and the floorplan check pass. Its repair stage, run with the buffers, lists no hold miss on the path, as before (the slack is not printed there). No routed run has been made with them.
 
 Release run and hand-off of vxc_tall
 ------------------------------------
