@@ -314,8 +314,10 @@ goal and gave ``vxc`` no verdict.
        final databases of ``vxc_tall``, the parent array's clock pin included. Eighth run: the project's checks
        and corner runs ran on both levels and passed; ``vxc_tall`` clock insertion 332.4 ps at most, the 13 SRAM
        clock pins at most 311.6 ps; ``vxc_tall`` wrote its own 20 record rows, which its ``--release`` run
-       compared; ``vxc`` failed one shift-mode hold path, so its row waits for a run that passes both levels
-       (its project checks and corner runs passed) (open)
+       compared; ``vxc`` failed one shift-mode hold path (its project checks and corner runs passed). Ninth
+       run (commit df01ba2, runs/signoff_ninth.rst): both levels SIGNOFF PASS, the project's checks and corner
+       runs of both passed, ``vxc_tall`` with the same figures; its ``--release`` run compared its own
+       recorded rows and passed 22 of 22 (closed)
    * - D2
      - ``make handoff`` and ``make ci`` read only ``vxc``, whose layout has 89 opens on the kit's abstract, so
        the wrong block would be delivered and the shared stages reach ``vxc_tall`` untested.
@@ -323,7 +325,9 @@ goal and gave ``vxc`` no verdict.
      - ``make handoff`` builds a folder for each level. CI places both levels side by side and runs
        ``signoff run --early`` and the floorplan check on each.
      - the CI log with both levels (landing CI of commit 92d7570 passed in 2,042 s); the hand-off manifest of
-       ``vxc_tall`` from the eighth run, 45 files from the signed-off database (runs/signoff_eighth.rst)
+       ``vxc_tall`` from the eighth run, 45 files from the signed-off database (runs/signoff_eighth.rst), and
+       from the ninth run, release 1.1, 45 files, commit df01ba2, clean tree (runs/release_1_1.rst); the landing
+       CI of commit df01ba2 passed in 1,513 s (closed)
    * - D3
      - "Only the floorplan and the grid differ" is false. Every stage's setup and the GDS merge read the turned
        abstract unless told otherwise, the floorplan check holds the core and parent orientation of ``vxc``,
@@ -334,7 +338,8 @@ goal and gave ``vxc`` no verdict.
        check's figures and the sign-off sources. Nothing in the ``vxc_tall`` build reads a changed abstract.
      - sign-off ``macros``, ``lvs``, ``routing`` and ``drc`` of ``vxc_tall`` on the kit's abstract in the
        clean-checkout ``make signoff``; scripts/check_abstracts.py on build/vxc_tall. Eighth run: all four
-       groups passed with no abstract named, and the check passed (15 logs, 13 read LEFs, each the kit's)
+       groups passed with no abstract named, and the check passed (15 logs, 13 read LEFs, each the kit's); the
+       ninth run repeated both (closed)
    * - D4
      - A rebuild of ``vxc`` through placement cannot see a change to the clock tree, repair, route or final
        scripts, and the margins of release 1.0 are thin (drop 1.96% against 2.0% at SS, setup +27.8 ps, hold
@@ -346,7 +351,10 @@ goal and gave ``vxc`` no verdict.
        ``--record`` so that the group compares. Eighth run: ``vxc`` was rebuilt in full and its ``record`` group
        passed, each of 20 figures within 2% of release 1.0 (setup +30.5 ps against +27.8, power 87.28 against
        87.27 mW; outside the record, drop at SS 1.96% as in release 1.0); its verdict is FAIL on one hold path of ``shift`` mode,
-       -4.1 ps, which the next run is to show closed (open)
+       -4.1 ps. Ninth run, the clean-checkout ``make signoff`` of commit df01ba2 after the last change to a
+       shared script (flow/reset_tree.tcl): ``vxc`` rebuilt in full, SIGNOFF PASS, ``record`` 22 of 22 (setup
+       +25.5 ps against +27.8, hold +8.3 ps against +8.9, power 87.28 against 87.27 mW, drop at SS 1.957%),
+       and the reset synchronizer's ``shift`` hold path at +40.4 ps (closed)
    * - D5
      - ``vxc_tall`` starts below the requirements' 53% utilization (47.3% at its floorplan stage), and a SIGNOFF
        PASS against its own limits would read as meeting the requirements.

@@ -7,12 +7,13 @@ built flat in ASAP7 with 13 SRAM macros, runs its core at 888 ps on ``clk`` and 
 the ports and the registers are defined in the specification and the interface description. These notes give what
 chip integration needs beyond them.
 
-These notes describe release 1.0 (commit 594aa8e), the level ``vxc``, and then the derivative ``vxc_tall`` at
-commit 92d7570 (Derivative vxc_tall), which is the level that chip integration is to take: its layout
+These notes describe release 1.0 (commit 594aa8e), the level ``vxc``, and then release 1.1 (commit df01ba2),
+the derivative ``vxc_tall`` (Derivative vxc_tall), which is the level that chip integration takes: its layout
 reaches every macro on the kit's abstract. Up to that section, the outline, pins, bumps, grid, constraints and
 every timing, power and drop figure were read by ``make handoff`` from the final database of the sixth sign-off
 run, the clean-checkout ``make signoff`` that release 1.0 rests on (runs/signoff_sixth.rst,
-runs/release_1_0.rst); the derivative's figures come from the eighth sign-off run (runs/signoff_eighth.rst).
+runs/release_1_0.rst); the derivative's figures come from the ninth sign-off run, which release 1.1 rests on (runs/signoff_ninth.rst,
+runs/release_1_1.rst), and equal the eighth run's (runs/signoff_eighth.rst).
 
 Hand-off views
 --------------
@@ -656,17 +657,18 @@ array, Power grid): groups of nine 1.8 um M9 strips through each column, eight i
 would lie west of the die, and the same straps from M8 down to the M1 and M2 rails. The standing array's M4
 supply stripes run east-west like those of the banks and are reached from the M5 straps by V4.
 
-The eighth sign-off run (runs/signoff_eighth.rst), ``make signoff`` in a fresh clone of commit 92d7570, gave
-SIGNOFF PASS for ``vxc_tall`` with every macro on the kit's abstract, and ``make handoff`` built its folder from
-that database (build/handoff/vxc_tall/, the same files as for ``vxc``). It is not yet release 1.1: in the same
-run ``vxc`` failed one hold path of ``shift`` mode, and the release waits for one run of one commit that passes
-both levels. Its figures, from that run:
+Release 1.1 is ``vxc_tall`` at commit df01ba2 (runs/release_1_1.rst). The ninth sign-off run
+(runs/signoff_ninth.rst), ``make signoff`` in a fresh clone of that commit, gave SIGNOFF PASS for both levels,
+``vxc_tall`` with every macro on the kit's abstract; ``signoff run --release`` passed on the final database of
+``vxc_tall``, and ``make handoff`` built its folder from that database (build/handoff/vxc_tall/, the same files
+as for ``vxc``). Its parent array needs no condition on the memory. Its outline is not the requirements' (47.3%
+starting utilization against 53%). Its figures, from that run, equal to the eighth run's:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``vxc_tall``, eighth run
+     - ``vxc_tall``, ninth run (release 1.1)
    * - setup slack, SS, ``func`` and ``shift``
      - +3.3 ps and +605.6 ps
    * - hold slack, FF, both modes

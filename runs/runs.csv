@@ -28,3 +28,5 @@ final,0.0328,0,-0.0037,0,,,vxc_tall_first_route.rst
 final,0.0058,0,0.0083,0,0,7990,signoff_seventh.rst
 final,0.0033,0,0.0086,0,0,7990,signoff_eighth.rst
 final,0.0305,0,-0.0041,0,0,7976,signoff_eighth.rst
+final,0.0033,0,0.0086,0,0,7990,signoff_ninth.rst
+final,0.0255,0,0.0083,0,0,7977,signoff_ninth.rst

@@ -18,8 +18,9 @@ Result:
   drop goal, and ``macros``, ``routing``, ``drc`` and ``lvs`` on the kit's abstracts of all 13 macros among them.
   The project's six checks passed on the same database, and the power and drop runs at TT, SS and FF passed.
 * ``vxc``: **SIGNOFF FAIL** on one item of ``slack``: hold in ``shift`` mode at FF, ``rst_n`` to
-  ``u_core_reset.first_stage_reg/D``, -4.1 ps; 1 of 13,912 endpoints.The other 28 groups passed, ``record`` among them: it compared 20 figures of
-  ``vxc`` with those of release 1.0 in runs/signoff.csv and found each within its tolerance of 2% (below).
+  ``u_core_reset.first_stage_reg/D``, -4.1 ps; 1 of 13,912 endpoints. The other 28 groups passed, ``record``
+  among them: it compared 20 figures of ``vxc`` with those of release 1.0 in runs/signoff.csv and found each
+  within its tolerance of 2% (below).
 * ``signoff run signoff/vxc_tall.toml --release`` on the final database of ``vxc_tall``: **SIGNOFF PASS**, 29 groups
   passed, ``record`` among them, nothing named open and no group left out.
 * ``make handoff LEVEL=vxc_tall`` built the hand-off folder of ``vxc_tall``, 45 files, from the signed-off
@@ -283,8 +284,7 @@ gets its delay where it starts. ``vxc_tall``'s path of the same kind passed.
 Fix, for the next run: flow/reset_tree.tcl puts three BUFx2 cells in front of the first stage's D pin at
 placement, on nets kept from repair, so that the path starts with about three buffers' delay of hold margin
 (about 35 ps at FF) before any ECO, in both levels. The path's only other check is the one-period bound of
-``func`` mode, which it meets by far. The repair stage of ``vxc_tall`` already reads the
-path at -51 ps on placement estimates and buffers it to its 10 ps margin, so there the three buffers would only
+``func`` mode, which it meets by far. The repair stage of ``vxc_tall`` already reads the path at -51 ps on placement estimates and buffers it to its 10 ps margin, so there the three buffers would only
 stand in for the repair's; ``vxc_tall`` gets none, and its flow is the signed-off one unchanged. A placement of
 ``vxc_tall`` with three buffers, made to see this, read the path at -15.9 ps before repair, against -50.8 ps
 without, so the three buffers give about 35 ps on placement estimates. At the commit that adds them, the placed

@@ -15,8 +15,8 @@ selects the level, and each level builds into `build/LEVEL/`.
 
 | Level | Die | Starting utilization | Parent array | Status |
 |---|---|---|---|---|
-| `vxc` | 240.678 x 162.000 um | 53.0% | turned, changed abstract | release 1.0, signed off; not ready for hand-off (parent array pin access) |
-| `vxc_tall` | 254.610 x 171.180 um | 47.3% (requirements: 53%) | standing in MX, kit's abstract | signed off by the command at commit 92d7570 and handed off; the level that chip integration is to take; release 1.1 not made, since `vxc` failed in the same run (below) |
+| `vxc` | 240.678 x 162.000 um | 53.0% | turned, changed abstract | release 1.0, signed off; signed off again at commit df01ba2 within the record of release 1.0; not ready for hand-off (parent array pin access) |
+| `vxc_tall` | 254.610 x 171.180 um | 47.3% (requirements: 53%) | standing in MX, kit's abstract | **release 1.1**, commit df01ba2: signed off, `--release` passed, handed off; the level that chip integration takes |
 
 ![routed layout](doc/vxc_layout.png)
 
@@ -25,10 +25,11 @@ with `PICTURE_ODB=build/vxc/final/vxc_final.odb`), fill left out: the four hash 
 parent array along the north edge, the eight point-store banks along the south edge with their channels, and the
 lanes (blue) in the middle.
 
-![vxc_tall, eighth sign-off run](doc/vxc_tall_layout.png)
+![vxc_tall, release 1.1](doc/vxc_tall_layout.png)
 
 The second picture shows the final database of `vxc_tall` from the eighth sign-off run
-(runs/signoff_eighth.rst), fill left out; it is the seventh run's picture byte for byte, since the bump array's
+(runs/signoff_eighth.rst), fill left out, which the ninth run, release 1.1, rebuilt byte for byte
+(runs/signoff_ninth.rst); it is the seventh run's picture byte for byte too, since the bump array's
 move changed no cell's place: the parent array standing at the east side, the hash banks at the north-west, the point-store pairs
 along the south edge ending short of the array, and the union-find (red) along the array's pin edge.
 
@@ -55,40 +56,39 @@ signoff/pending.
 
 The RTL is frozen at commit 0a12e6e.
 
-## vxc_tall, the derivative
+## Release 1.1: vxc_tall, the derivative
 
-**`vxc_tall` is the level that chip integration is to take**: its layout
+**Release 1.1 is commit df01ba2, level `vxc_tall`, and it is the level that chip integration takes**: its layout
 connects to every macro, the parent array included, on the kit's own abstract, with no condition on the memory;
 `vxc` reaches the array only on a changed copy of the abstract and is not ready for hand-off on that account.
 `vxc_tall` does not meet the requirements' outline: it starts at 47.3% utilization against 53%, because the 3:2
 core that holds the standing array is set by the array's height (signoff/pending, `outline_vxc_tall`;
 doc/spec.rst, Derivative vxc_tall).
 
-The eighth sign-off run, `make signoff` in a fresh clone of commit 92d7570 with an empty build folder, an empty
-HOME and the locked limits in place (runs/signoff_eighth.rst), gave:
+The ninth sign-off run, `make signoff` in a fresh clone of commit df01ba2 with an empty build folder, an empty
+HOME and the locked limits in place (runs/signoff_ninth.rst, runs/release_1_1.rst), gave:
 
 - `vxc_tall`: **SIGNOFF PASS**, 28 groups passed, the `lock` group, the die-area goal (43,584 um2, ceiling
   45,600) and the drop goal (1.65% at SS, goal 2.0%) among them, and `macros`, `routing` (0 violations), `drc`
   and `lvs` on the kit's abstracts of all 13 macros. The project's scan shift, reset, clock insertion (332.4 ps),
-  SLVT, floorplan and abstract checks passed on the same database.
+  SLVT, floorplan and abstract checks passed on the same database. Every database of its flow is byte for byte
+  that of the eighth run.
 - `signoff run signoff/vxc_tall.toml --release` on that database: **SIGNOFF PASS**, 29 groups passed,
-  nothing named open.
-- `make handoff LEVEL=vxc_tall` built its folder, 45 files, from the signed-off database.
-- `vxc`: **SIGNOFF FAIL** on one hold path in `shift` mode at FF, `rst_n` to the core reset synchronizer's first
-  stage, -4.1 ps: the ECO's shift session left it at +10 ps, and routing every net again in the functional
-  session moved it by 14 ps. The other 28 groups passed, and its `record` group held all 20 recorded
-  figures within 2% of release 1.0.
-
-**Release 1.1 is not made**, since it needs both levels to pass in one clean-checkout run. flow/reset_tree.tcl
-now puts three buffers in front of the synchronizer's first stage at placement, which gives that path its margin
-before any ECO; no full run has been made with it.
+  nothing named open, `release` true.
+- `make handoff LEVEL=vxc_tall` built its folder, 45 files, from the signed-off database; the manifest names
+  commit df01ba2 and a clean tree.
+- `vxc`: **SIGNOFF PASS**, 29 groups passed, its `record` group among them, which held all 20 recorded figures
+  within 2% of release 1.0 (setup +25.5 ps against +27.8, hold +8.3 ps against +8.9). The hold path of `shift`
+  mode that failed in the eighth run (`rst_n` to the core reset synchronizer's first stage, -4.1 ps) reads
+  +40.4 ps with the three buffers that flow/reset_tree.tcl now puts in front of that stage at placement.
 
 ## Targets
 
-`vxc`: the sixth sign-off run (release 1.0, commit 594aa8e) and its corner runs. `vxc_tall`: the eighth sign-off
-run (commit 92d7570) and its corner runs, which signed it off.
+`vxc`: the sixth sign-off run (release 1.0, commit 594aa8e) and its corner runs; the ninth run rebuilt `vxc` at
+commit df01ba2 and held each recorded figure within 2% of these (runs/signoff_ninth.rst). `vxc_tall`: the ninth
+sign-off run (release 1.1, commit df01ba2) and its corner runs, whose figures equal the eighth run's.
 
-| Item | Target | `vxc` (sixth run) | `vxc_tall` (eighth run) |
+| Item | Target | `vxc` (sixth run) | `vxc_tall` (ninth run) |
 |---|---|---|---|
 | Starting utilization | 53% | 53.0% | **47.3%, not met** (signoff/pending, `outline_vxc_tall`) |
 | Die area | `vxc` 38,990 um2; `vxc_tall` at most 45,600 um2 | 38,989.8 um2 | 43,584.1 um2 |
@@ -109,8 +109,8 @@ run (commit 92d7570) and its corner runs, which signed it off.
 `make handoff`, after `make signoff`, writes `build/handoff/LEVEL/` for each level from its final database. None of
 it is committed.
 For release 1.0 it ran on the sixth run's database in the clean clone and wrote 45 files in 395 s
-(runs/release_1_0.rst lists them); `make handoff LEVEL=vxc_tall` on the eighth run's database of `vxc_tall`
-wrote the same 45 files in 363 s (runs/signoff_eighth.rst).
+(runs/release_1_0.rst lists them); `make handoff LEVEL=vxc_tall` on the final database of `vxc_tall`
+wrote the same 45 files in 363 s in the eighth run and in 448 s in the ninth, release 1.1 (runs/release_1_1.rst).
 
 | Folder | Content |
 |---|---|
@@ -154,21 +154,19 @@ the kit's abstracts; its bump array lies 13 um west of centre, which brought the
 (VSS, seventh run) to 1.65% (VDD, eighth run), under the aim of 1.8%; one flow builds both levels, and
 `make signoff`, `make handoff` and CI run both; the core reset's fanout is a balanced tree built at placement.
 
+Closed in the ninth sign-off run: release 1.1. Both levels pass in one clean-checkout run of commit df01ba2,
+`--release` passed on `vxc_tall` and its hand-off was built (runs/release_1_1.rst); `vxc`, rebuilt in full after
+the shared changes, signs off within its record of release 1.0, with the reset synchronizer's `shift` hold path
+at +40.4 ps.
+
 Open:
 
-- **Release 1.1 is not made.** In the eighth sign-off run `vxc_tall` passed, its `--release` run passed and its
-  hand-off was built, and `vxc` failed one hold path (above); the release needs both levels to pass in one
-  clean-checkout run. The commits after 92d7570 add the delay buffers of `vxc` in flow/reset_tree.tcl, which
-  leave the flow of `vxc_tall` as it was, and documents.
 - **vxc_tall setup margin.** `vxc_tall` closes setup at SS with +3.3 ps, on a hash bank's read into the
-  scheduler's list registers through a decode and three placement buffers (runs/signoff_eighth.rst); the SRAM's
+  scheduler's list registers through a decode and three placement buffers (runs/signoff_eighth.rst; the same
+  path and slack in the ninth run); the SRAM's
   timing view on that path is typical only.
 - **vxc_tall outline.** 47.3% starting utilization against the requirements' 53% (signoff/pending,
   `outline_vxc_tall`).
-- **vxc after the shared changes.** The eighth run rebuilt `vxc` in full; its `record` group held every recorded
-  figure within 2% of release 1.0, and it failed one hold path of `shift` mode at FF (`rst_n` to the core reset
-  synchronizer's first stage, -4.1 ps; runs/signoff_eighth.rst). The delay now put in front of that stage at
-  placement is to be shown by the next clean-checkout `make signoff`, which release 1.1 waits for.
 - **Parent array pin access (`vxc`).** The layout of `vxc` reaches the parent array's pins on M5 of a copy of its abstract, and
   sign-off judged it against that copy. The kit's macro has the pins on M4. Three ways to reach them break the
   macro's M4 obstruction or the M4 rules, and the array does not fit the fixed outline standing
@@ -182,8 +180,8 @@ Open:
   three, proved on the unit (runs/mutant_survivors.rst). Mutant 14 is caught by `make unit-clock-gates`, which
   sign-off does not count. The directed run's label-latency check holds the frozen RTL's 311 cycles, which the
   specification does not state. Entry 3 of the hasher's write queue is never written.
-- CI takes 34 to 36 minutes with both levels (the landing CI of commit 92d7570 passed in 2,042 s, that of
-  b9998ae in 2,163 s), over the requirements' aim of 20; synthesis and timing-driven global placement take most
+- CI takes 25 to 36 minutes with both levels (the landing CI of commit df01ba2 passed in 1,513 s, that of
+  92d7570 in 2,042 s, that of b9998ae in 2,163 s), over the requirements' aim of 20; synthesis and timing-driven global placement take most
   of it.
 - The kit's fast-corner views of some XOR, XNOR and half-adder cells lack arcs that the slow views have
   (STA-1111). The SRAM timing views are typical only and their power is the specification's estimate, so paths
