@@ -74,7 +74,7 @@ Findings on the plan
      - serious
      - A separate power window, the middle half of the pair phase. Where the model shows idle lanes there,
        ``ir_drop_pct`` is tightened by the same ratio.
-     - ``test=workload`` prints ``power_from_ns`` and ``power_to_ns``; the model's window occupancy of 84.2% sets
+     - ``test=workload`` prints ``power_from_ns`` and ``power_to_ns``; the model's window occupancy of 84.1% sets
        a goal of 2.0% on ``ir_drop_pct`` in signoff/vxc.toml
    * - R8
      - Radius 300 mm with shift 8: two points 257 mm apart lie two voxels apart and are never tested. Also
@@ -365,3 +365,77 @@ goal and gave ``vxc`` no verdict.
        pin table.
      - the ``outline_vxc_tall`` row of signoff/pending; the README's targets table for both levels, which
        shows the starting utilization of ``vxc_tall`` as not met
+
+Findings on the load-rate change
+--------------------------------
+
+The plan of the load-rate change (release 1.2: the 10-bit home, the eight-entry write queue with a drain per
+bank, and the lookup path) was reviewed with the requirements, the plan, the locked limits and the project as it
+stood, by working sequences of points through the changed hasher cycle by cycle and recomputing the rate
+targets with a cycle model of the probe, queue and drain schedule. LR6 was found by reading the top-level
+testbench. The rows are numbered LR to keep them apart from the layout findings above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - LR1
+     - Every allocation lands in the first bank of its pair, so in the distinct-homes tile a pair-0 point reads
+       and writes bank 0, 512 bank-0 accesses for 256 points. ``random_01`` writes 753, 215, 907 and 154 points
+       into banks 0 to 3, and eight entries with a drain per bank give about 0.90 where 0.95 is needed.
+     - serious
+     - The home becomes a 10-bit slot whose bit 0, the parity of the window, picks the first bank of each pair.
+       The windows are unchanged, so labels and overflows are unchanged (doc/spec.rst, Voxels and hashing). The
+       one-bank tile is rebuilt for the new home with 128 voxels.
+     - ``make unit-hasher`` (seed 1): random points 0.995, distinct homes 0.994. ``random_01`` writes 451, 517,
+       502 and 559 points into banks 0 to 3 (model). ``test=load_rate`` gives 0.814 for ``random_01`` against
+       its allowed 0.817, and the goal ``bench_load_rate_random`` of both levels holds it to 0.776. The goals
+       are judged by the clean-checkout ``make signoff`` of the release, not yet run.
+   * - LR2
+     - The random-key target counted later-step points, but each later step costs two cycles and a point needs
+       about 1.4 on average, so the bound was below the target in 189 of 200 random tiles.
+     - serious
+     - The bound is ``n / (n + 2L)`` with ``L`` the later probe steps. The unit testbench prints ``L`` and holds
+       the rate to 95% of the bound.
+     - ``make unit-hasher`` (seed 1): 75 later steps, bound 0.773, rate 0.771; seeds 2 to 4 also pass
+   * - LR3
+     - The worst ``vxc`` setup paths of the second and fourth runs ran from ``queue_valid`` through the
+       reservation, issue and drain choice to a hash bank's ``wd_in``. An eight-entry choice per bank behind the
+       issue would add an adder, a priority level and an 8:1 multiplexer, and a reservation "less those that
+       drain" depends on the issue that it decides.
+     - serious
+     - Each bank's entry is chosen from registers and its word driven on the data pins in every cycle. The
+       issue reaches only the enables, write strobes and address selects. The reservation counts only the
+       drains outside the candidate's pair.
+     - placed timing at SS of both levels with the bank data pins' worst path (runs/load_rate_place.rst);
+       sign-off ``timing`` in the clean-checkout ``make signoff``, not yet run
+   * - LR4
+     - M(K), N(Z), P(K) issue in consecutive cycles with K in the other pair. M merges into entry E while E
+       drains its old word (head L) beside P's read. If P forwards from the drained copy, it links to L with
+       count n+1 and M drops out of the list.
+     - moderate
+     - A drained entry is compared from its registers only if no merge retook it in that cycle. A retaken entry
+       stays valid with the newer word.
+     - ``make unit-hasher`` case c (P links to M with count n+2, 6 of 9 timings reach the event) and case b;
+       500 random tiles against the model
+   * - LR5
+     - A lookup register of about 252 bits clocking through the pair phase adds about 2.4 mW, 2.75% of the
+       87.3 mW window, and takes the SS drop of ``vxc`` from 1.957% to about 2.01% against 2.0%.
+     - moderate
+     - No lookup register is added. The scheduler's row buffer loads on every walk read, so the bank outputs
+       no longer reach its enable. The queue's entry fields sit behind a clock gate that is open only in the
+       load phase.
+     - power in the window and drop at SS of both levels in the clean-checkout ``make signoff``, not yet run
+   * - LR6
+     - The directed run checks the first-label latency of ``r2_pair`` against 311 cycles taken from the frozen
+       RTL, which the specification does not state. A lookup cycle added by the path fix would fail it, and
+       changing the number would be a test changed to pass.
+     - moderate
+     - The specification derives the latency from the pipeline (Throughput, Label latency). The lookup path is
+       fixed without a cycle, so the derived figure is 311, as before.
+     - ``test=directed`` holds the derived figure; a copy with 312 failed

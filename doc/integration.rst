@@ -459,7 +459,7 @@ estimate (1.5 mW for each of the twelve 256x64 banks and 3 mW for the parent arr
 
 The specification limits the static drop to 3% per rail at 1.25 times that power, which is 2.4% at the workload.
 Sign-off judges the drop at its power corner. The project's configuration holds it to 2.0% in the power window,
-because the model shows the lanes 84.2% busy there.
+because the model shows the lanes 84.1% busy there.
 
 .. list-table::
    :header-rows: 1

@@ -44,7 +44,9 @@ interface, and outputs change only after that edge.
      - out
      - 1
      - ``clk``
-     - point input ready
+     - point input ready, high only in the load phase. It falls while the hasher's three-point buffer is full,
+       which happens only when the eight-entry write queue can take no further slot write or a point needs a
+       later probe step. Otherwise one point is accepted per cycle.
    * - ``pt_tdata``
      - in
      - 64

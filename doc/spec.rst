@@ -72,29 +72,47 @@ Voxels and hashing
 
 The key of a point is its three coordinates shifted right arithmetically by the voxel shift, each kept to 13
 bits, packed with x in bits 12:0, y in bits 25:13 and z in bits 38:26. With a shift of 3 or more the 13 bits hold
-the whole quotient. The 9-bit home of a key is the exclusive OR of the key's bits 8:0, 17:9, 26:18 and 35:27 and
-of bits 38:36 placed at bits 2:0. Bits 8:1 of the home give the home row, and bit 0 gives the first bank pair.
+the whole quotient.
 
-Slot ``s`` is word ``s >> 2`` of bank ``s & 3``. The probe visits four steps of two slots each:
+The home of a key is a 10-bit slot number. Its bits 9:1 are the exclusive OR of the key's bits 8:0, 17:9, 26:18
+and 35:27 and of bits 38:36 placed at bits 2:0, and bit 0 is the exclusive OR of all 39 key bits. Bits 9:2 give
+the home row, bit 1 the first bank pair ``p`` and bit 0 the first bank ``f`` within each pair. Every key bit
+enters exactly one of bits 9:1, so bit 0 is also the parity of bits 9:1 and a home always has an even number of
+ones.
+
+Slot ``s`` is word ``s >> 2`` of bank ``s & 3``, so the home is the number of the first slot probed. The probe
+visits four steps of one bank pair each, and in pair ``q`` bank ``2q+f`` is probed before bank ``2q+1-f``:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Row
-     - Banks
+     - Pair
+     - Banks in probe order
    * - 0
      - home row
-     - pair ``p`` (banks ``2p`` then ``2p+1``), ``p`` = home bit 0
+     - ``p``
+     - ``2p+f``, ``2p+1-f``
    * - 1
      - home row
-     - pair ``1-p``
+     - ``1-p``
+     - ``2(1-p)+f``, ``2(1-p)+1-f``
    * - 2
      - home row + 1 (modulo 256)
-     - pair ``p``
+     - ``p``
+     - ``2p+f``, ``2p+1-f``
    * - 3
      - home row + 1 (modulo 256)
-     - pair ``1-p``
+     - ``1-p``
+     - ``2(1-p)+f``, ``2(1-p)+1-f``
+
+The eight slots that a key probes are those of the 9-bit home (bits 9:1 here) of releases 1.0 (commit 594aa8e)
+and 1.1 (commit df01ba2), which probed the lower bank of each pair first. Each step covers one whole pair, and a
+key that is not yet in a pair is placed there exactly when one of its two slots is free, whichever slot that is.
+Every point therefore ends at the same step and in the same pair as in those releases, and the labels, cluster
+IDs, pair tests and overflow counts of every tile are unchanged. Only the bank within the pair, and with it the
+table layout and the slot-walk order, can differ.
 
 Points are inserted in arrival order, and the outcome of each insert is the one that a sequential insert in that
 order gives, whatever the timing of the inputs. A point appends to the first slot in probe order that holds its
@@ -213,11 +231,11 @@ solid 8 x 4 x 4 block, with the radius equal to the voxel edge. It needs 280,576
      - 81.7%
      - 73.8%
    * - Ceiling in the power window
-     - 84.2%
-     - 72.7%
+     - 84.1%
+     - 72.6%
      - 91.7%
      - 81.8%
-     - 73.9%
+     - 73.8%
 
 The ceilings come from the reference model (``python3 model/vxc_model.py``). With six lanes the testbench's
 workload run (``test=workload``) measures 75.9%, against the goal of at least 70%. The difference from the
@@ -225,8 +243,101 @@ ceiling comes from the union-find's stalls (``event_hold``) and the pipeline lat
 were not measured apart.
 
 The power window is the middle half of the same window, printed by the workload run as ``power_from_ns`` and
-``power_to_ns``. The model shows the lanes 84.2% busy there at six lanes, so the static drop limit of the
-configuration is tightened by that ratio, from 2.4% to 2.0%.
+``power_to_ns``. The model shows the lanes 84.1% busy there at six lanes, so the static drop limit of the
+configuration is tightened by that ratio, from 2.4% to 2.0%. The figure was 84.2% with the home of releases 1.0
+and 1.1, whose slot order visited the centers in another order.
+
+Label latency
+~~~~~~~~~~~~~
+
+The label latency of a tile is the number of ``clk`` cycles from its last input handshake at ``pt_*`` to its
+first label handshake at ``lbl_*``, with ``lbl_tready`` held high. Cycle 0 ends at the edge of the last input
+handshake, and cycle k ends k edges later. Three steps lie in series: the end of the load phase, the slot walk
+of the pair phase, and the resolve of point 0.
+
+The load phase ends in the first cycle in which the last point has been accepted, ``load_idle`` has been high
+for two cycles and the radius squared is ready. The scheduler forms the radius squared by shift and add in 32
+cycles, starting at the edge where the configuration is accepted, so it is ready in the 33rd cycle after that
+edge. With ``pt_tvalid`` held high the first point is accepted at the second edge after the configuration, so
+the radius squared is ready in cycle 32 - n of a tile of n points sent back to back.
+
+In the pair phase the slot walk issues one row read per cycle, rows 0 to 255 in turn. A row that holds a center
+costs three more cycles: the read issued behind it is cancelled and issued again later, its slot data is
+captured, and the center is taken into the lookup unit. The walk then waits while the 13 neighbor lookups of
+that center are issued, one per cycle. The pair phase ends once the last walk read has returned and the
+scheduler, the point store, the lanes and the union-find have been quiet for two cycles. The resolve then
+starts with point 0, whose parent word is read in the second cycle of the label phase. When point 0 is the
+root of its set, the find ends on that word, and the label passes the union-find's label register and the port
+register in the next two cycles. Each further step to the root adds one cycle.
+
+The case ``r2_pair`` (two points 10 mm apart in voxel (0, 0, 0), radius 256 mm, voxel shift 8) holds one
+center, in row 0, and no neighbor voxel. Its first label is taken 311 cycles after its last point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Last cycle
+   * - last point in the point input register, taken into the hasher's point buffer
+     - 1
+     - 1
+   * - probe issue, select and commit of the last point, which appends to the open voxel
+     - 3
+     - 4
+   * - merged slot write drains from the write queue, ``load_idle`` rises
+     - 2
+     - 6
+   * - ``load_idle`` seen for the second cycle
+     - 1
+     - 7
+   * - radius squared ready (32 - n with n = 2), end of the load phase
+     - 23
+     - 30
+   * - phase change to pair, read of row 0 issued, returned and captured
+     - 3
+     - 33
+   * - center taken into the lookup unit
+     - 1
+     - 34
+   * - 13 neighbor lookups issued
+     - 13
+     - 47
+   * - rows 1 to 255 read
+     - 255
+     - 302
+   * - last row read through the lookup register and the banks
+     - 2
+     - 304
+   * - quiet for two cycles, end of the pair phase
+     - 2
+     - 306
+   * - phase change to label, ``resolve_start``
+     - 1
+     - 307
+   * - head access and parent read of point 0
+     - 2
+     - 309
+   * - union-find label register
+     - 1
+     - 310
+   * - label output port register, handshake at ``lbl_*``
+     - 1
+     - 311
+
+The pass of the center does not appear in the table, because it lies under the slot walk. The center is
+handed to the list commands in cycle 52, once its 13 lookups have resolved, and its two residents are loaded,
+tested and merged by cycle 71. The hasher's write queue does not lengthen the latency either, because the last
+slot write reaches its bank in cycle 5, well before the radius squared is ready.
+
+The same steps give a simple rule for a tile of at most 15 points that all lie in one voxel, in any hash row but
+the last, sent back to back with ``lbl_tready`` high. The radius squared ends the load phase in cycle 32 - n,
+the pair phase takes 256 + 3 + 13 + 4 = 276 cycles, the passes end under the slot walk, and the resolve takes
+5 cycles. The first label of such a tile of n points is therefore taken 313 - n cycles after its last point,
+plus one cycle for each step from point 0 to its root. Where a tile has more centers, the walk also waits for the
+lookup unit, which takes the next center only when the current one has been handed to the list commands, and
+for neighbor probes that need a second row. The latency of such tiles follows from the same steps but is not
+given by a closed rule. The directed run of the testbench checks the figure of ``r2_pair``.
 
 Configuration
 -------------
@@ -296,22 +407,47 @@ Load rate
 ---------
 
 The hasher resolves points strictly in arrival order. A point leaves the point-input register into a three-entry
-point buffer, is probed in the next cycle and has its slot resolved three cycles after it entered the point-input
-register (five are allowed). A probe reads one bank pair. Every slot write waits in a four-entry write queue, in
-which writes to one slot are merged, and one entry per cycle drains into a bank that the probe leaves free. A
-point whose voxel equals that of the point before it takes its slot from the open-voxel register and needs no
-probe. When a probe step finds both slots held by other keys, the next step of that point is probed two cycles
-later and the younger points wait. ``pt_tready`` falls when the point buffer is full, which happens while the
-write queue is full or a point needs a further step.
+point buffer, is probed in the next cycle and has its slot resolved in the open-voxel register three cycles after
+it entered the point-input register (five are allowed). A probe reads one bank pair. A point whose voxel equals
+that of the point before it takes its slot from the open-voxel register and needs no probe. When a probe step
+finds both slots held by other keys, the next step of that point is probed two cycles later and the younger
+points wait.
 
-In every cycle of a tile either a probe issues or a queue entry drains, and a point needs at most one of each.
-With ``pt_tvalid`` held high the load rate is therefore at least one point every two cycles for any order of
-voxels, and every probe step after the first adds two cycles. A run of points in one voxel loads at one point per
-cycle.
+Every slot write waits in an eight-entry write queue, in which writes to one slot are merged, so a slot has at
+most one entry and the order of the drains cannot change the table. In every cycle each bank takes the
+lowest-numbered entry addressed to it, unless the probe, a scheduler lookup or the table clear uses that bank.
+Up to two entries therefore drain beside a probe and four without one. The entry of each bank is chosen from
+registers alone and its word is driven on the bank's data pins in every cycle, and the probe issue acts only on
+the bank enables, write strobes and address selects.
 
-The rates below were measured by the unit testbench tests/unit/hasher_tb.sv in its default run (``make
-unit-hasher``, seed 1). A rate is the number of points over the cycles from the first to the last point accepted
-at ``pt_*``, with ``pt_tvalid`` held high.
+A probe issues only while the entries in use, plus one for a point in the open-voxel register that writes a
+slot and one for a point in the select stage, do not exceed eight plus the drains that are certain in that
+cycle. A drain is certain in each bank outside the candidate's pair that has an entry, because it happens
+whether or not the probe issues. The candidate's own write is not counted. When a probe issues at that bound,
+the next cycle either cannot issue, so every bank that has an entry drains, or has a certain drain of its own,
+and the candidate writes two cycles after its issue. The occupancy model (``python3 model/queue_occupancy.py``)
+searches every sequence of probes, pairs, merges and retries under this rule: it reaches 1,230 states, never
+loses a write and fills all eight entries. With the candidate counted as well, the eighth entry is never used,
+and with one entry more promised, a write is lost.
+
+The select stage compares the point's key with the open voxel and with every queue entry, and the open voxel
+wins because it is younger. An entry that drained in the cycle of the probe's read is compared too, from the
+copy left in its registers, because the probe cannot see that write. When a merge retook the entry in the same
+cycle, the entry holds the newer word and is compared as a live entry instead. A slot of the probed pair that
+the open voxel or a live entry holds counts as taken for an allocation.
+
+``pt_tready`` falls when the point buffer is full. With ``pt_tvalid`` held high this happens only while a point
+needs a later probe step or the queue has no room for another probe.
+
+Every later probe step costs two cycles, so a tile of ``n`` points that need ``L`` later probe steps in all
+(a point resolved at step ``k`` counts ``k``, an overflowing point counts 3) has an allowed rate of
+``n / (n + 2L)`` points per cycle. When every slot write falls in one bank, each point reads and writes that
+single-port bank, and the rate is bounded at 0.50. That case stays below one point per cycle and is listed in
+signoff/pending.
+
+A rate is the number of points over the cycles from the first to the last point accepted at ``pt_*``, with
+``pt_tvalid`` held high. The unit testbench tests/unit/hasher_tb.sv measures the rates below in its default run
+(``make unit-hasher``, seed 1).
 
 .. list-table::
    :header-rows: 1
@@ -319,33 +455,79 @@ at ``pt_*``, with ``pt_tvalid`` held high.
    * - Tile
      - Points
      - Voxel shift
-     - Later-step points
+     - Later probe steps
+     - Allowed rate
      - Points per cycle
    * - random points in 8 x 8 x 4 voxels
      - 2,048
      - 8
      - 0
-     - 0.80
+     - 1.00
+     - 0.995
    * - every point a new voxel, 512 distinct homes
      - 512
      - 3
      - 0
-     - 0.80
+     - 1.00
+     - 0.994
    * - every point a new voxel, 512 random keys
      - 512
      - 6
-     - 57
-     - 0.68
-   * - every slot write in bank 0 (256 voxels visited in turn)
+     - 75
+     - 0.773
+     - 0.771
+   * - every slot write in bank 0 (128 voxels visited in turn)
      - 2,048
      - 3
      - 0
-     - 0.50
+     - 0.50 (one bank)
+     - 0.513
    * - runs of 16 points in each of 128 voxels
      - 2,048
      - 5
      - 0
      - 1.00
+     - 1.000
+
+The testbench holds the first two tiles and the runs to at least 0.95, and the random keys to 95% of their
+allowed rate. It also checks that every queue entry is taken and that the queue holds eight entries in some
+cycle.
+
+The top-level testbench measures three tiles in its run ``test=load_rate``. The later probe steps and allowed
+rates come from the reference model, and the configurations of both levels hold the first two tiles to 95% of
+their allowed rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Points
+     - Later probe steps
+     - Allowed rate
+     - Goal
+     - Points per cycle
+   * - ``random_01``
+     - 2,048
+     - 229 (19 points overflow)
+     - 0.817
+     - 0.776
+     - 0.817
+   * - ``load_scatter``
+     - 2,048
+     - 0
+     - 1.00
+     - 0.95
+     - 1.000
+   * - ``load_one_bank`` (128 voxels, every write in bank 0)
+     - 2,048
+     - 0
+     - 0.50 (one bank)
+     - none
+     - 0.513
+
+The home of releases 1.0 and 1.1 put every allocation in the first bank of its pair, so ``random_01`` wrote 753,
+215, 907 and 154 points into banks 0 to 3. With the first bank taken from the home, it writes 451, 517, 502 and
+559.
 
 Clocking
 --------
@@ -372,15 +554,17 @@ bounded by one core period (``set_max_delay 888 -ignore_clock_latency``) with no
 bounded the same way from their ports.
 
 ``clk`` enters near the middle of the south edge. A buffer at the port drives one trunk north to a hub at the
-centroid of the core registers, where the three clock gates (hasher, lanes, union-find) and one buffer for the
-ungated registers sit together. Each branch is then built as a tree of its own, and each SRAM has its own buffer
+centroid of the core registers, where the four clock gates (hasher, write queue, lanes, union-find) and one
+buffer for the ungated registers sit together. Each branch is then built as a tree of its own, and each SRAM has its own buffer
 beside its clock pin, fed from a leaf buffer of its own branch, so the SRAM clock pins arrive with the register
 leaves. The insertion delay, SRAM pins included, must stay at or under 350 ps at the slow corner, and the
 registers at the ports must arrive within 5% of the period of the mean arrival. ``scripts/clock_insertion.tcl``
 measures the first on the clock tree and final databases.
 
 The clock gates are ``ICGx1`` cells behind ``vxc_clock_gate``. Each enable is a register of the scheduler, ORed
-with the synchronized reset, and ``scan_en`` drives every test enable.
+with the synchronized reset, and ``scan_en`` drives every test enable. The write queue's gate is open only in the
+load phase, so the queue's entry fields do not clock in the pair phase, in which the hasher's own gate stays open
+for the lookups. The queue's valid bits stay on the hasher's clock, because the clear must empty them.
 
 Timing budgets
 --------------

@@ -48,8 +48,8 @@ foreach inst [$block getInsts] {
 }
 
 # Trunk. A root buffer at the clk port drives one wire to a hub at the middle of the core
-# registers, where the three clock gates and one buffer for the ungated registers sit side by
-# side. Each of the four branches then starts one gate or buffer delay after the hub.
+# registers, where the clock gates and one buffer for the ungated registers sit side by
+# side. Each branch then starts one gate or buffer delay after the hub.
 set clock_net [$block findNet clk]
 set sum_x 0.0
 set sum_y 0.0

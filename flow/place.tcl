@@ -12,6 +12,16 @@ proc report_paths {title args} {
   report_checks -corner ss -path_delay max -format full_clock_expanded -digits 1 {*}$args
 }
 
+proc unit_registers {unit} {
+  set found {}
+  foreach register [all_registers -cells] {
+    if {[string match "*$unit*" [get_full_name $register]]} {
+      lappend found $register
+    }
+  }
+  return $found
+}
+
 proc macro_pins {unit master pin} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -112,17 +122,14 @@ report_paths "union-find chase" -through $parent_out -to $parent_address
 set hash_out [macro_pins u_hasher fakeram_256x64 rd_out*]
 report_paths "hash select" -through $hash_out
 
+set hash_in [macro_pins u_hasher fakeram_256x64 wd_in*]
+report_paths "hash bank data" -to $hash_in
+
+set scheduler_registers [unit_registers u_scheduler]
+report_paths "hash lookup" -through $hash_out -to $scheduler_registers
+
 set store_out [macro_pins u_point_store fakeram_256x64 rd_out*]
 report_paths "point store read" -through $store_out
-proc unit_registers {unit} {
-  set found {}
-  foreach register [all_registers -cells] {
-    if {[string match "*$unit*" [get_full_name $register]]} {
-      lappend found $register
-    }
-  }
-  return $found
-}
 set store_registers [unit_registers u_point_store]
 set lane_registers [unit_registers u_lane]
 if {[llength $store_registers] && [llength $lane_registers]} {

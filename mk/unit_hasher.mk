@@ -1,6 +1,6 @@
 HASHER_RTL_DIR ?= rtl
 HASHER_BUILD ?= build/hasher/unit
-HASHER_TILES ?= 150
+HASHER_TILES ?= 500
 HASHER_SEED ?= 1
 
 HASHER_SOURCES = $(HASHER_RTL_DIR)/vxc_pkg.sv \

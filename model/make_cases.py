@@ -48,17 +48,18 @@ def point_word(point, rng):
     return (flags << 48) | ((z & 0xFFFF) << 32) | ((y & 0xFFFF) << 16) | (x & 0xFFFF)
 
 
-def keys_with_home(target, shift, count, exclude=(), span=40):
+def keys_in_window(window, shift, count, exclude=(), span=40):
+    # the window (home bits 9:1, row and first pair) fixes the eight slots that a key probes
     found = []
     for kz in range(span):
         for ky in range(span):
             for kx in range(-span, span):
                 key = model.pack_axes(kx, ky, kz)
-                if model.home(key) == target and key not in exclude:
+                if model.home(key) >> 1 == window and key not in exclude:
                     found.append((kx, ky, kz))
                     if len(found) == count:
                         return found
-    raise RuntimeError("not enough keys with home %d" % target)
+    raise RuntimeError("not enough keys in window %d" % window)
 
 
 def voxel_point(voxel, shift, offset):
@@ -140,9 +141,9 @@ def pattern_tile(pattern, same_row, min_size, seed):
         target = rng.randrange(0, 512)
         names = sorted(set(pattern))
         if same_row:
-            voxels = keys_with_home(target, shift, len(names), used, span=24)
+            voxels = keys_in_window(target, shift, len(names), used, span=24)
         else:
-            voxels = [keys_with_home(rng.randrange(512), shift, 1, used, span=24)[0] for _ in names]
+            voxels = [keys_in_window(rng.randrange(512), shift, 1, used, span=24)[0] for _ in names]
         for voxel in voxels:
             used.add(model.pack_axes(*voxel))
         chosen = dict(zip(names, voxels))
@@ -153,9 +154,9 @@ def pattern_tile(pattern, same_row, min_size, seed):
 
 
 def overflow_tile():
-    # ten voxels with one home: eight fill both rows of the probe, two overflow
+    # ten voxels in one window: eight fill both rows of the probe, two overflow
     shift = 7
-    voxels = keys_with_home(300, shift, 10)
+    voxels = keys_in_window(300, shift, 10)
     points = []
     for voxel in voxels:
         for offset in [(10, 10, 10), (20, 15, 10), (30, 10, 25)]:
@@ -171,13 +172,13 @@ def second_probe_tile():
     config = Config(64, shift, 2)
     row = 100
     used = set()
-    late = keys_with_home(2 * row, shift, 1, used, span=30)[0]
+    late = keys_in_window(2 * row, shift, 1, used, span=30)[0]
     used.add(model.pack_axes(*late))
-    early = keys_with_home(2 * (row + 1) + 1, shift, 1, used, span=30)[0]
+    early = keys_in_window(2 * (row + 1) + 1, shift, 1, used, span=30)[0]
     used.add(model.pack_axes(*early))
     fillers = []
     for target, count in [(2 * row, 6), (2 * (row + 1) + 1, 1), (2 * (row + 2), 4)]:
-        for voxel in keys_with_home(target, shift, count, used, span=30):
+        for voxel in keys_in_window(target, shift, count, used, span=30):
             used.add(model.pack_axes(*voxel))
             fillers.append(voxel)
     points = [voxel_point(v, shift, (30, 30, 30)) for v in fillers]
@@ -187,24 +188,27 @@ def second_probe_tile():
 
 
 def one_bank_tile():
-    # 256 voxels with distinct home rows and home bit 0 clear, visited in turn
+    # voxels with distinct home rows whose home is bank 0 of pair 0, visited in
+    # turn. The first bank is the parity of the row and pair bits, so only half
+    # of the rows can hold one
     shift = 5
+    wanted = model.ROWS // 2
     rows = {}
     for kz in range(-64, 64):
         for ky in range(-64, 64):
             for kx in range(-8, 8):
                 value = model.home(model.pack_axes(kx, ky, kz))
-                if value & 1 == 0 and value >> 1 not in rows:
-                    rows[value >> 1] = (kx, ky, kz)
-            if len(rows) == model.ROWS:
+                if value & 3 == 0 and value >> 2 not in rows:
+                    rows[value >> 2] = (kx, ky, kz)
+            if len(rows) == wanted:
                 break
-        if len(rows) == model.ROWS:
+        if len(rows) == wanted:
             break
     voxels = [rows[r] for r in sorted(rows)]
     points = []
     for turn in range(model.MAX_POINTS // len(voxels)):
         for voxel in voxels:
-            points.append(voxel_point(voxel, shift, (turn * 3, 5, 7)))
+            points.append(voxel_point(voxel, shift, (2 * turn, 5, 7)))
     return points, Config(16, shift, 2)
 
 
@@ -413,6 +417,19 @@ def check_intent(cases, results, lanes):
     assert all(a != b for a, b in zip(keys, keys[1:]))
 
 
+def load_figures(name, result):
+    # an overflowing point reads all four steps, so it counts three later steps
+    steps = [3 if step is None else step for step in result.table.point_step]
+    points = len(steps)
+    later = sum(steps)
+    writes = [0] * model.BANKS
+    for slot in result.table.point_slot:
+        if slot is not None:
+            writes[slot % model.BANKS] += 1
+    print("%-14s %5d points  later steps %4d  allowed rate %.3f  writes per bank %s"
+          % (name, points, later, points / (points + 2 * later), " ".join(str(w) for w in writes)))
+
+
 def write_case(path, name, points, config, result, lanes, generator, rng):
     _, cycles = model.lane_ceiling(result.table, lanes)
     header = [len(points), config.word(), result.overflow_count, result.pair_tests,
@@ -451,6 +468,9 @@ def main():
         print("%-14s %5d points  r %5d  shift %2d  min %4d  clusters %4d  overflow %4d  pairs %7d"
               % (name, len(points), config.radius, config.shift, config.min_size,
                  result.clusters, result.overflow_count, result.pair_tests))
+
+    for name in ("random_01", "load_scatter", "load_one_bank"):
+        load_figures(name, results[name])
 
 
 if __name__ == "__main__":

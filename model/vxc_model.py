@@ -82,17 +82,20 @@ def pack_axes(kx, ky, kz):
 
 
 def home(key):
-    return (key ^ (key >> 9) ^ (key >> 18) ^ (key >> 27) ^ (key >> 36)) & 0x1FF
+    # home slot: row in bits 9:2, first pair in bit 1, first bank of each pair in bit 0
+    window = (key ^ (key >> 9) ^ (key >> 18) ^ (key >> 27) ^ (key >> 36)) & 0x1FF
+    return (window << 1) | (bin(key).count("1") & 1)
 
 
 def probe_slots(home_value):
-    row = home_value >> 1
-    pair = home_value & 1
+    row = home_value >> 2
+    pair = (home_value >> 1) & 1
+    first = home_value & 1
     slots = []
     for step in range(4):
         step_row = (row + (step >> 1)) % ROWS
         step_pair = pair ^ (step & 1)
-        for bank in (2 * step_pair, 2 * step_pair + 1):
+        for bank in (2 * step_pair + first, 2 * step_pair + 1 - first):
             slots.append(step_row * BANKS + bank)
     return slots
 

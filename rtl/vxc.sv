@@ -67,6 +67,7 @@ module vxc
   logic hasher_clock_enable;
   logic lane_clock_enable;
   logic union_clock_enable;
+  logic queue_clock_enable;
 
   // configuration and status crossing
   logic config_fetch;
@@ -138,6 +139,7 @@ module vxc
   logic hasher_clk;
   logic lane_clk;
   logic union_clk;
+  logic queue_clk;
 
   vxc_clock_gate u_hasher_gate (
     .clk(clk),
@@ -158,6 +160,14 @@ module vxc
     .enable(union_clock_enable | ~core_rst_n),
     .test_enable(scan_en),
     .gated_clk(union_clk)
+  );
+
+  // the hasher's write queue, clocked only in the load phase
+  vxc_clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(queue_clock_enable | ~core_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(queue_clk)
   );
 
   // control ring
@@ -235,6 +245,7 @@ module vxc
     .hasher_clock_enable(hasher_clock_enable),
     .lane_clock_enable(lane_clock_enable),
     .union_clock_enable(union_clock_enable),
+    .queue_clock_enable(queue_clock_enable),
     .clear_done(clear_done),
     .load_idle(load_idle),
     .lookup_enable(lookup_enable),
@@ -257,6 +268,7 @@ module vxc
   // voxel hash table
   vxc_hasher u_hasher (
     .clk(hasher_clk),
+    .queue_clk(queue_clk),
     .rst_n(core_rst_n),
     .shift(applied_shift),
     .clear_start(clear_start),

@@ -2,6 +2,7 @@ module vxc_hasher
   import vxc_pkg::*;
 (
   input  logic clk,
+  input  logic queue_clk,
   input  logic rst_n,
   input  logic [SHIFT_BITS-1:0] shift,
   input  logic clear_start,
@@ -27,7 +28,7 @@ module vxc_hasher
 
   localparam int POINT_DEPTH = 3;
   localparam int POINT_PTR_BITS = $clog2(POINT_DEPTH);
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 8;
   localparam int QUEUE_COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
 
   // clear
@@ -58,7 +59,7 @@ module vxc_hasher
 
   // hash
   key_t in_key;
-  logic [ROW_BITS:0] in_home;
+  logic [SLOT_BITS-1:0] in_home;
   key_t last_key;
   logic last_key_valid;
   logic in_follows;
@@ -68,14 +69,13 @@ module vxc_hasher
   assign in_follows = last_key_valid & (in_key == last_key);
 
   // hashed points in arrival order
-  logic [ROW_BITS:0] point_home [POINT_DEPTH];
+  logic [SLOT_BITS-1:0] point_home [POINT_DEPTH];
   point_t point_value [POINT_DEPTH];
   logic [INDEX_BITS-1:0] point_number [POINT_DEPTH];
   logic point_follows [POINT_DEPTH];
   logic [POINT_PTR_BITS-1:0] write_ptr;
   logic [POINT_PTR_BITS-1:0] head_ptr;
   logic [POINT_PTR_BITS:0] point_count;
-  logic [POINT_PTR_BITS:0] unissued;
   logic [1:0] head_step;
   logic push;
 
@@ -120,6 +120,7 @@ module vxc_hasher
   logic select_read;
   logic [ROW_BITS-1:0] select_row;
   logic select_pair;
+  logic select_first;
   key_t select_key;
   logic resolve;
   logic retry;
@@ -146,6 +147,7 @@ module vxc_hasher
 
   // write queue
   logic queue_valid [QUEUE_DEPTH];
+  logic queue_copy [QUEUE_DEPTH];
   logic [ROW_BITS-1:0] queue_row [QUEUE_DEPTH];
   logic [1:0] queue_bank [QUEUE_DEPTH];
   key_t queue_key [QUEUE_DEPTH];
@@ -160,50 +162,91 @@ module vxc_hasher
     end
   end
 
+  // drain choice per bank, the lowest entry addressed to it
+  logic [QUEUE_DEPTH-1:0] drain_entry [4];
+  logic drain_pending [4];
+  logic [ROW_BITS-1:0] drain_row [4];
+  slot_t drain_word [4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      drain_entry[b] = '0;
+      drain_pending[b] = 1'b0;
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        if (queue_valid[e] && queue_bank[e] == 2'(b) && !drain_pending[b]) begin
+          drain_entry[b][e] = 1'b1;
+          drain_pending[b] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // An empty queue gives an all-zero word, which the clear writes.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      drain_row[b] = '0;
+      drain_word[b] = '0;
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        if (drain_entry[b][e]) begin
+          drain_row[b] = drain_row[b] | queue_row[e];
+          drain_word[b] = drain_word[b] | {1'b1, queue_key[e], queue_head[e], queue_count[e], 1'b0};
+        end
+      end
+    end
+  end
+
   // probe issue
   logic [POINT_PTR_BITS-1:0] issue_ptr;
   logic [ROW_BITS-1:0] issue_row;
   logic issue_pair;
+  logic issue_first;
   logic issue_follows;
   logic [ROW_BITS-1:0] next_row;
   logic next_pair;
+  logic next_first;
   logic next_follows;
   logic [ROW_BITS-1:0] retry_row;
   logic retry_pair;
+  logic retry_first;
   logic retry_pending;
   logic candidate;
   logic candidate_read;
-  logic drain_certain;
+  logic [2:0] drain_certain;
   logic queue_room;
   logic issue;
   logic issue_read;
 
   assign issue_ptr = point_after(head_ptr, select_valid);
-  assign candidate = (unissued != '0);
+  // only the point in the select stage is issued and still buffered
+  assign candidate = (point_count != (POINT_PTR_BITS + 1)'(select_valid));
   assign candidate_read = candidate & ~issue_follows;
 
-  // An entry outside the probed pair drains this cycle whether or not the probe issues, so its
-  // place can already be promised to the probe.
+  // A bank outside the candidate's pair drains this cycle whether or not the probe issues, so
+  // its entry can already be promised to the probe.
+  logic [3:0] drain_outside;
+
   always_comb begin
-    drain_certain = 1'b0;
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      drain_certain = drain_certain | (queue_valid[e] & ~(candidate_read & (queue_bank[e][1] == issue_pair)));
+    for (int b = 0; b < 4; b++) begin
+      drain_outside[b] = drain_pending[b] & ~(candidate_read & (b[1] == issue_pair));
     end
-    drain_certain = drain_certain & ~lookup_enable;
+    drain_certain = 3'(drain_outside[0]) + 3'(drain_outside[1]) + 3'(drain_outside[2]) + 3'(drain_outside[3]);
   end
 
-  // every probe in flight holds a queue entry for its slot write
+  // Every probe in flight holds a queue entry for its slot write, but the candidate's own entry is
+  // not counted. After an issue at the bound the next cycle either cannot issue, so that every bank
+  // with an entry drains, or has a certain drain of its own, and the candidate writes two cycles
+  // later (model/queue_occupancy.py). Counting it as well would leave the eighth entry unused.
   assign queue_room = (QUEUE_COUNT_BITS + 1)'(queue_used) + (QUEUE_COUNT_BITS + 1)'(commit_insert)
                       + (QUEUE_COUNT_BITS + 1)'(select_valid)
-                      < (QUEUE_COUNT_BITS + 1)'(QUEUE_DEPTH) + (QUEUE_COUNT_BITS + 1)'(drain_certain);
+                      <= (QUEUE_COUNT_BITS + 1)'(QUEUE_DEPTH) + (QUEUE_COUNT_BITS + 1)'(drain_certain);
   assign issue = candidate & queue_room & ~flush & ~lookup_enable;
   assign issue_read = issue & ~issue_follows;
 
   // next probe address
   logic [POINT_PTR_BITS-1:0] following_ptr;
-  logic [ROW_BITS:0] following_home;
+  logic [SLOT_BITS-1:0] following_home;
   logic following_follows;
-  logic [ROW_BITS:0] head_home;
+  logic [SLOT_BITS-1:0] head_home;
   logic [1:0] retry_step;
 
   assign following_ptr = point_after(issue_ptr, issue);
@@ -225,66 +268,49 @@ module vxc_hasher
     if (!rst_n) begin
       next_row <= '0;
       next_pair <= 1'b0;
+      next_first <= 1'b0;
       next_follows <= 1'b0;
       retry_row <= '0;
       retry_pair <= 1'b0;
+      retry_first <= 1'b0;
     end else begin
-      next_row <= following_home[ROW_BITS:1];
-      next_pair <= following_home[0];
+      next_row <= following_home[SLOT_BITS-1:2];
+      next_pair <= following_home[1];
+      next_first <= following_home[0];
       next_follows <= following_follows;
-      retry_row <= head_home[ROW_BITS:1] + ROW_BITS'(retry_step[1]);
-      retry_pair <= head_home[0] ^ retry_step[0];
+      retry_row <= head_home[SLOT_BITS-1:2] + ROW_BITS'(retry_step[1]);
+      retry_pair <= head_home[1] ^ retry_step[0];
+      retry_first <= head_home[0];
     end
   end
 
   assign issue_row = retry_pending ? retry_row : next_row;
   assign issue_pair = retry_pending ? retry_pair : next_pair;
+  assign issue_first = retry_pending ? retry_first : next_first;
   assign issue_follows = ~retry_pending & next_follows;
 
-  // bank ports
+  // bank ports: the issue decision reaches only the enable, write and address select
   logic bank_enable [4];
   logic bank_write [4];
   logic [ROW_BITS-1:0] bank_address [4];
   slot_t bank_read_data [4];
-  slot_t drain_word;
-  logic [ROW_BITS-1:0] drain_row;
-  logic [1:0] drain_bank;
-  logic drain_any;
-  logic [QUEUE_DEPTH-1:0] drain_select;
-
-  // drain one queue entry into a bank that the probe leaves free
-  always_comb begin
-    drain_select = '0;
-    drain_any = 1'b0;
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (queue_valid[e] && !drain_any && !lookup_enable && !(issue_read && queue_bank[e][1] == issue_pair)) begin
-        drain_select[e] = 1'b1;
-        drain_any = 1'b1;
-      end
-    end
-  end
+  logic drain_fire [4];
+  logic [QUEUE_DEPTH-1:0] drained;
 
   always_comb begin
-    drain_word = '0;
-    drain_row = '0;
-    drain_bank = '0;
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (drain_select[e]) begin
-        drain_word = {1'b1, queue_key[e], queue_head[e], queue_count[e], 1'b0};
-        drain_row = queue_row[e];
-        drain_bank = queue_bank[e];
-      end
+    drained = '0;
+    for (int b = 0; b < 4; b++) begin
+      drained = drained | (drain_fire[b] ? drain_entry[b] : '0);
     end
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic probe_here;
-    logic drain_here;
 
     assign probe_here = issue_read & (issue_pair == b[1]);
-    assign drain_here = drain_any & (drain_bank == 2'(b));
-    assign bank_enable[b] = lookup_enable | clear_active | probe_here | drain_here;
-    assign bank_write[b] = ~lookup_enable & (clear_active | drain_here);
+    assign drain_fire[b] = drain_pending[b] & ~probe_here & ~lookup_enable & ~clear_active;
+    assign bank_enable[b] = lookup_enable | clear_active | probe_here | drain_fire[b];
+    assign bank_write[b] = ~lookup_enable & (clear_active | drain_fire[b]);
 
     always_comb begin
       if (lookup_enable) begin
@@ -294,17 +320,16 @@ module vxc_hasher
       end else if (probe_here) begin
         bank_address[b] = issue_row;
       end else begin
-        bank_address[b] = drain_row;
+        bank_address[b] = drain_row[b];
       end
     end
 
-    // The queue is empty during a clear, which makes the drain word all zeros.
     vxc_sram_256x64 u_bank (
       .clk(clk),
       .enable(bank_enable[b]),
       .write(bank_write[b]),
       .address(bank_address[b]),
-      .write_data(drain_word),
+      .write_data(drain_word[b]),
       .read_data(bank_read_data[b])
     );
 
@@ -313,9 +338,7 @@ module vxc_hasher
 
   // select: forwarding from the open voxel and the queue
   logic commit_key_hit;
-  logic [1:0] commit_slot_hit;
   logic [QUEUE_DEPTH-1:0] queue_key_hit;
-  logic [1:0] queue_slot_hit;
   logic forward;
   logic forward_overflow;
   logic [ROW_BITS-1:0] forward_row;
@@ -325,22 +348,16 @@ module vxc_hasher
 
   assign commit_key_hit = commit_resolved & (commit_key == select_key);
 
+  // An entry that drained in the cycle of the probe's read is still compared by key, from the copy
+  // that it left in its registers. Its slot lies outside the probed pair, so it needs no slot compare.
   always_comb begin
-    for (int j = 0; j < 2; j++) begin
-      commit_slot_hit[j] = commit_resolved & ~commit_overflow & (commit_row == select_row)
-                           & (commit_bank == {select_pair, 1'(j)});
-      queue_slot_hit[j] = 1'b0;
-      for (int e = 0; e < QUEUE_DEPTH; e++) begin
-        queue_slot_hit[j] = queue_slot_hit[j]
-                            | (queue_valid[e] & (queue_row[e] == select_row) & (queue_bank[e] == {select_pair, 1'(j)}));
-      end
-    end
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      queue_key_hit[e] = queue_valid[e] & (queue_key[e] == select_key);
+      queue_key_hit[e] = (queue_valid[e] | queue_copy[e]) & (queue_key[e] == select_key);
     end
   end
 
-  // the open voxel is younger than any queue entry, so it wins
+  // The open voxel is younger than any queue entry, so it wins. A key has one slot and a slot one
+  // entry, so at most one entry or copy matches.
   always_comb begin
     forward = commit_key_hit | (|queue_key_hit);
     forward_overflow = commit_key_hit & commit_overflow;
@@ -356,64 +373,96 @@ module vxc_hasher
     end else begin
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
         if (queue_key_hit[e]) begin
-          forward_row = queue_row[e];
-          forward_bank = queue_bank[e];
-          forward_head = queue_head[e];
-          forward_count = queue_count[e];
+          forward_row = forward_row | queue_row[e];
+          forward_bank = forward_bank | queue_bank[e];
+          forward_head = forward_head | queue_head[e];
+          forward_count = forward_count | queue_count[e];
         end
       end
     end
   end
 
-  // select: the two slots read from the banks
-  slot_t slot_word [2];
-  logic [1:0] slot_taken;
-  logic [1:0] slot_match;
-  logic second;
-  logic append_bank;
+  // select: slot decisions per bank, so that each bank's key compare passes few gates before the
+  // fanout to the open-voxel register
+  logic [3:0] bank_first;
+  logic [3:0] bank_second;
+  logic [3:0] bank_held;
+  logic [3:0] bank_differs;
+  logic [3:0] bank_hit;
+  logic [3:0] bank_other;
+  logic [3:0] bank_append;
+  logic [3:0] bank_allocate;
+  logic [1:0] pair_passed;
+  logic [1:0] retry_enable;
   logic allocate;
+  logic passed;
+  logic last_step;
   logic overflow;
+  logic [1:0] select_slot_bank;
+  logic [INDEX_BITS-1:0] select_next;
+  logic [COUNT_BITS-1:0] select_base;
 
   always_comb begin
-    for (int j = 0; j < 2; j++) begin
-      slot_word[j] = bank_read_data[{select_pair, 1'(j)}];
-      slot_match[j] = select_read & slot_word[j].valid & (slot_word[j].key == select_key);
-      slot_taken[j] = commit_slot_hit[j] | queue_slot_hit[j] | (select_read & slot_word[j].valid);
+    for (int b = 0; b < 4; b++) begin
+      bank_first[b] = (b[1] == select_pair) & (b[0] == select_first);
+      bank_second[b] = (b[1] == select_pair) & (b[0] != select_first);
+      bank_held[b] = commit_resolved & ~commit_overflow & (commit_row == select_row) & (commit_bank == 2'(b));
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        bank_held[b] = bank_held[b] | (queue_valid[e] & (queue_row[e] == select_row) & (queue_bank[e] == 2'(b)));
+      end
+      bank_differs[b] = |(bank_read_data[b].key ^ select_key);
+      bank_hit[b] = select_read & bank_read_data[b].valid & ~bank_differs[b];
+      bank_other[b] = bank_held[b] | (select_read & bank_read_data[b].valid & bank_differs[b]);
+    end
+    for (int b = 0; b < 4; b++) begin
+      bank_append[b] = bank_hit[b] & (bank_first[b] | (bank_second[b] & bank_other[b ^ 1]));
+      bank_allocate[b] = ~bank_other[b] & ~bank_hit[b] & (bank_first[b] | (bank_second[b] & bank_other[b ^ 1]));
     end
   end
 
-  // decision, using that a matching slot is always taken
-  logic [1:0] slot_other;
-  logic passed;
-  logic last_step;
+  // The forwarded terms come from registers, so the bank reads pass one AND-OR ahead of the register.
+  always_comb begin
+    select_slot_bank = '0;
+    select_next = forward ? (forward_overflow ? '0 : forward_head) : '0;
+    select_base = forward ? forward_count : '0;
+    for (int b = 0; b < 4; b++) begin
+      if (bank_append[b] || bank_allocate[b]) begin
+        select_slot_bank = select_slot_bank | 2'(b);
+      end
+      if (bank_append[b] && !forward) begin
+        select_next = select_next | bank_read_data[b].head;
+        select_base = select_base | bank_read_data[b].count;
+      end
+    end
+  end
 
-  assign slot_other = slot_taken & ~slot_match;
-  assign passed = ~forward & (&slot_other);
+  // Both slots of the probed pair are held by other keys, whichever bank comes first. A slot held by
+  // the open voxel or a queue entry can match the key only when the key is forwarded, so bank_other
+  // counts such a slot as another key's wherever forward is low.
+  assign pair_passed[0] = bank_other[0] & bank_other[1];
+  assign pair_passed[1] = bank_other[2] & bank_other[3];
+  assign allocate = ~forward & (|bank_allocate);
+  assign passed = ~forward & pair_passed[select_pair];
   assign last_step = (head_step == 2'd3);
-  assign second = slot_other[0];
-  assign append_bank = ~forward & (slot_match[0] | (slot_taken[0] & slot_match[1]));
-  assign allocate = ~forward & (~slot_taken[0] | (~slot_match[0] & ~slot_taken[1]));
   assign overflow = forward ? forward_overflow : (passed & last_step);
-  assign retry = select_valid & passed & ~last_step;
+  // the register terms of the retry are gathered first, so that the key compares meet it in two gates
+  assign retry_enable[0] = select_valid & ~forward & ~last_step & ~select_pair;
+  assign retry_enable[1] = select_valid & ~forward & ~last_step & select_pair;
+  assign retry = |(retry_enable & pair_passed);
   assign resolve = select_valid & ~retry;
 
   // pointers and probe steps
   logic [POINT_PTR_BITS:0] count_kept;
   logic [POINT_PTR_BITS:0] count_popped;
-  logic [POINT_PTR_BITS:0] unissued_retried;
-  logic [POINT_PTR_BITS:0] unissued_issued;
 
   assign count_kept = point_count + (POINT_PTR_BITS + 1)'(push);
   assign count_popped = count_kept - (POINT_PTR_BITS + 1)'(select_valid);
-  assign unissued_retried = unissued + (POINT_PTR_BITS + 1)'(push) + 1'b1;
-  assign unissued_issued = unissued + (POINT_PTR_BITS + 1)'(push) - (POINT_PTR_BITS + 1)'(issue);
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       write_ptr <= '0;
       head_ptr <= '0;
       point_count <= '0;
-      unissued <= '0;
       head_step <= '0;
       select_valid <= 1'b0;
       retry_pending <= 1'b0;
@@ -421,7 +470,6 @@ module vxc_hasher
       write_ptr <= point_after(write_ptr, push);
       head_ptr <= retry ? head_ptr : issue_ptr;
       point_count <= retry ? count_kept : count_popped;
-      unissued <= retry ? unissued_retried : unissued_issued;
       select_valid <= issue & ~retry;
       retry_pending <= retry;
       if (retry) begin
@@ -437,11 +485,13 @@ module vxc_hasher
       select_read <= 1'b0;
       select_row <= '0;
       select_pair <= 1'b0;
+      select_first <= 1'b0;
       select_key <= '0;
     end else begin
       select_read <= issue_read;
       select_row <= issue_row;
       select_pair <= issue_pair;
+      select_first <= issue_first;
       select_key <= voxel_key(point_value[issue_ptr], shift);
     end
   end
@@ -476,17 +526,10 @@ module vxc_hasher
       commit_key <= select_key;
       commit_index <= point_number[head_ptr];
       commit_point <= point_value[head_ptr];
-      if (forward) begin
-        commit_row <= forward_row;
-        commit_bank <= forward_bank;
-        commit_next <= overflow ? '0 : forward_head;
-        commit_base <= forward_count;
-      end else begin
-        commit_row <= select_row;
-        commit_bank <= {select_pair, second};
-        commit_next <= append_bank ? (second ? slot_word[1].head : slot_word[0].head) : '0;
-        commit_base <= append_bank ? (second ? slot_word[1].count : slot_word[0].count) : '0;
-      end
+      commit_row <= forward ? forward_row : select_row;
+      commit_bank <= forward ? forward_bank : select_slot_bank;
+      commit_next <= select_next;
+      commit_base <= select_base;
     end
   end
 
@@ -514,12 +557,15 @@ module vxc_hasher
     always_ff @(posedge clk) begin
       if (!rst_n || flush) begin
         queue_valid[e] <= 1'b0;
+        queue_copy[e] <= 1'b0;
       end else begin
-        queue_valid[e] <= queue_take[e] | (queue_valid[e] & ~drain_select[e]);
+        queue_valid[e] <= queue_take[e] | (queue_valid[e] & ~drained[e]);
+        queue_copy[e] <= drained[e] & ~queue_take[e];
       end
     end
 
-    always_ff @(posedge clk) begin
+    // entry fields, clocked only in the load phase
+    always_ff @(posedge queue_clk) begin
       if (!rst_n) begin
         queue_row[e] <= '0;
         queue_bank[e] <= '0;

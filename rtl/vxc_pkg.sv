@@ -129,20 +129,14 @@ package vxc_pkg;
     return key;
   endfunction
 
-  // 9-bit home of a key: row in bits 8:1, first bank pair in bit 0
-  function automatic logic [ROW_BITS:0] voxel_home(key_t key);
+  // home slot of a key: row in bits 9:2, first bank pair in bit 1, first bank of each pair in bit 0,
+  // the parity of the window and so of the whole key
+  function automatic logic [SLOT_BITS-1:0] voxel_home(key_t key);
     logic [KEY_BITS-1:0] bits;
+    logic [ROW_BITS:0] window;
     bits = key;
-    return bits[8:0] ^ bits[17:9] ^ bits[26:18] ^ bits[35:27] ^ {6'd0, bits[38:36]};
-  endfunction
-
-  // slot of probe step 0 to 3: steps 0 and 1 share the home row, 2 and 3 the next row
-  function automatic logic [SLOT_BITS-2:0] probe_pair(logic [ROW_BITS:0] home, logic [1:0] step);
-    logic [ROW_BITS-1:0] row;
-    logic pair;
-    row = home[ROW_BITS:1] + ROW_BITS'(step[1]);
-    pair = home[0] ^ step[0];
-    return {row, pair};
+    window = bits[8:0] ^ bits[17:9] ^ bits[26:18] ^ bits[35:27] ^ {6'd0, bits[38:36]};
+    return {window, ^window};
   endfunction
 
 endpackage

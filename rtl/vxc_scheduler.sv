@@ -28,6 +28,7 @@ module vxc_scheduler
   output logic hasher_clock_enable,
   output logic lane_clock_enable,
   output logic union_clock_enable,
+  output logic queue_clock_enable,
   input  logic clear_done,
   input  logic load_idle,
   // hash lookups
@@ -181,6 +182,7 @@ module vxc_scheduler
       hasher_clock_enable <= 1'b1;
       union_clock_enable <= 1'b0;
       lane_clock_enable <= 1'b0;
+      queue_clock_enable <= 1'b0;
     end else begin
       phase <= next_phase;
       clear_start <= phase == PHASE_PAIR && next_phase == PHASE_LABEL;
@@ -190,6 +192,7 @@ module vxc_scheduler
       hasher_clock_enable <= next_phase != PHASE_IDLE && next_phase != PHASE_CONFIG;
       union_clock_enable <= next_phase == PHASE_LOAD || next_phase == PHASE_PAIR || next_phase == PHASE_LABEL;
       lane_clock_enable <= next_phase == PHASE_PAIR;
+      queue_clock_enable <= next_phase == PHASE_LOAD;
     end
   end
 
@@ -279,17 +282,17 @@ module vxc_scheduler
   // lookup pipeline: issue, slot data, hit bits, probe result
   logic issue_walk;
   logic issue_second;
-  logic issue_pair;
+  logic [1:0] issue_pair;
   key_t issue_key;
   logic data_valid;
   logic data_walk;
   logic data_second;
-  logic data_pair;
+  logic [1:0] data_pair;
   logic [ROW_BITS-1:0] data_row;
   key_t data_key;
   logic result_valid;
   logic result_second;
-  logic result_pair;
+  logic [1:0] result_pair;
   logic [ROW_BITS-1:0] result_row;
   key_t result_key;
   logic [BANKS-1:0] result_hit;
@@ -307,6 +310,7 @@ module vxc_scheduler
   logic [BANKS-1:0] slot_valid;
   key_t [BANKS-1:0] slot_key;
   list_t [BANKS-1:0] slot_list;
+  logic walk_data;
   logic walk_capture;
 
   // neighbor lookups for the next center
@@ -318,7 +322,7 @@ module vxc_scheduler
   logic [NEIGHBOR_BITS-1:0] probe_index;
   logic [NEIGHBOR_BITS-1:0] resolved;
   key_t neighbor_key;
-  logic [ROW_BITS:0] neighbor_home;
+  logic [SLOT_BITS-1:0] neighbor_home;
   logic center_take;
   logic [1:0] center_bank;
   logic retry;
@@ -361,10 +365,10 @@ module vxc_scheduler
     end
   end
 
-  // pair p first, lower bank first within a pair
+  // home pair first, home bank first within each pair
   always_comb begin
     for (int step = 0; step < BANKS; step++) begin
-      step_bank[step] = 2'(step) ^ {result_pair, 1'b0};
+      step_bank[step] = 2'(step) ^ result_pair;
     end
     probe_stop = 1'b0;
     probe_found = 1'b0;
@@ -378,7 +382,8 @@ module vxc_scheduler
     end
   end
 
-  assign walk_capture = data_valid && data_walk && slot_valid != '0;
+  assign walk_data = data_valid && data_walk;
+  assign walk_capture = walk_data && slot_valid != '0;
 
   // issue priority: second row of a probe, next neighbor, slot walk
   assign retry = result_valid && !probe_stop && !result_second;
@@ -393,7 +398,7 @@ module vxc_scheduler
       lookup_row <= '0;
       issue_walk <= 1'b0;
       issue_second <= 1'b0;
-      issue_pair <= 1'b0;
+      issue_pair <= '0;
       issue_key <= '0;
     end else begin
       lookup_enable <= retry || neighbor_issue || walk_issue;
@@ -404,8 +409,8 @@ module vxc_scheduler
         issue_pair <= result_pair;
         issue_key <= result_key;
       end else if (neighbor_issue) begin
-        lookup_row <= neighbor_home[ROW_BITS:1];
-        issue_pair <= neighbor_home[0];
+        lookup_row <= neighbor_home[SLOT_BITS-1:2];
+        issue_pair <= neighbor_home[1:0];
         issue_key <= neighbor_key;
       end else begin
         lookup_row <= walk_row[ROW_BITS-1:0];
@@ -419,7 +424,7 @@ module vxc_scheduler
       data_valid <= 1'b0;
       data_walk <= 1'b0;
       data_second <= 1'b0;
-      data_pair <= 1'b0;
+      data_pair <= '0;
       data_row <= '0;
       data_key <= '0;
     end else begin
@@ -436,7 +441,7 @@ module vxc_scheduler
     if (!rst_n) begin
       result_valid <= 1'b0;
       result_second <= 1'b0;
-      result_pair <= 1'b0;
+      result_pair <= '0;
       result_row <= '0;
       result_key <= '0;
       result_hit <= '0;
@@ -499,10 +504,19 @@ module vxc_scheduler
       end else if (center_take) begin
         row_valid[center_bank] <= 1'b0;
       end
-      if (walk_capture) begin
+      // The row buffer is empty whenever walk data arrives, so it loads every walk row and only row_valid
+      // depends on the slots read. This keeps the bank outputs off the enable of the row registers.
+      if (walk_data) begin
         row_key <= slot_key;
         row_list <= slot_list;
       end
+    end
+  end
+
+  // walk data arrives only into an empty row buffer
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(walk_data && row_valid != '0));
     end
   end
 

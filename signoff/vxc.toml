@@ -77,8 +77,18 @@ names = ["pt_tdata[48]", "pt_tdata[49]", "pt_tdata[50]", "pt_tdata[51]", "pt_tda
          "pt_tdata[56]", "pt_tdata[57]", "pt_tdata[58]", "pt_tdata[59]", "pt_tdata[60]", "pt_tdata[61]", "pt_tdata[62]", "pt_tdata[63]"]
 reason = "pt_tdata[63:48] carries the preprocessor's flag bits, which the clusterer does not use"
 
-# the model shows the lanes 84.2% busy in the power window at six lanes, so the
+# the model shows the lanes 84.1% busy in the power window at six lanes, so the
 # static drop is held to 2.4% times that ratio
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.0
+
+# The allowed load rate of a tile is points / (points + 2 x later probe steps), from the reference model
+# (doc/spec.rst, Load rate): 0.817 for random_01 and 1.0 for load_scatter. The goals are 95% of it.
+[[goal]]
+figure = "bench_load_rate_random"
+min = 0.776
+
+[[goal]]
+figure = "bench_load_rate_scatter"
+min = 0.95

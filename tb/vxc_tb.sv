@@ -22,8 +22,8 @@ module vxc_tb;
 
   localparam logic [31:0] RESET_CONFIG_WORD = 32'h0028_0100;
 
-  // cycles from the last point of r2_pair to its first label with lbl_tready high; the
-  // figure is taken from the frozen RTL, so that any change in the label timing is seen
+  // cycles from the last point of r2_pair to its first label with lbl_tready high, as the
+  // specification derives them (Throughput, Label latency)
   localparam longint LABEL_LATENCY = 311;
 
   class tile_case;
@@ -1249,8 +1249,8 @@ module vxc_tb;
     set_config(tc.config_word);
     run_tile(tc, 1, 0);
     if (tile_first_label_cycle - last_input_cycle != LABEL_LATENCY) begin
-      fail($sformatf("%s: first label %0d cycles after the last point, expected %0d", tc.name,
-                     tile_first_label_cycle - last_input_cycle, LABEL_LATENCY));
+      fail($sformatf("%s: first label %0d cycles after the last point, the specification gives %0d",
+                     tc.name, tile_first_label_cycle - last_input_cycle, LABEL_LATENCY));
     end else begin
       $display("%0.3f ns: %s: first label %0d cycles after the last point", $realtime, tc.name,
                LABEL_LATENCY);

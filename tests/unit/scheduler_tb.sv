@@ -31,6 +31,7 @@ module scheduler_tb;
   logic hasher_clock_enable;
   logic lane_clock_enable;
   logic union_clock_enable;
+  logic queue_clock_enable;
   logic clear_done;
   logic load_idle;
   logic lookup_enable;
@@ -95,17 +96,21 @@ module scheduler_tb;
     return point_order[voxel_first[voxel] + position];
   endfunction
 
-  // probe order: pair p then 1-p in the home row, the same in the next row
-  function automatic int probe_row(logic [ROW_BITS:0] home, int step);
-    return (int'(home[ROW_BITS:1]) + step / 4) % ROWS;
+  // probe order: pair p then 1-p in the home row, the same in the next row, home bank first in each pair
+  function automatic int probe_row(logic [SLOT_BITS-1:0] home, int step);
+    return (int'(home[SLOT_BITS-1:2]) + step / 4) % ROWS;
   endfunction
 
-  function automatic int probe_bank(logic [ROW_BITS:0] home, int step);
-    return 2 * ((int'(home[0]) + (step / 2)) % 2) + step % 2;
+  function automatic int probe_bank(logic [SLOT_BITS-1:0] home, int step);
+    return 2 * ((int'(home[1]) + (step / 2)) % 2) + (int'(home[0]) + step) % 2;
+  endfunction
+
+  function automatic logic [ROW_BITS:0] window_of(logic [SLOT_BITS-1:0] home);
+    return home[SLOT_BITS-1:1];
   endfunction
 
   function automatic bit add_voxel(key_t key, int size);
-    logic [ROW_BITS:0] home;
+    logic [SLOT_BITS-1:0] home;
     int row;
     int bank;
     if (voxel_count >= MAX_VOXELS || total_points + size > MAX_POINTS || key_used.exists(key)) begin
@@ -136,7 +141,7 @@ module scheduler_tb;
   int probe_length;
 
   function automatic int find_voxel(key_t key);
-    logic [ROW_BITS:0] home;
+    logic [SLOT_BITS-1:0] home;
     slot_t slot;
     home = voxel_home(key);
     for (int step = 0; step < 8; step++) begin
@@ -164,11 +169,12 @@ module scheduler_tb;
     return key;
   endfunction
 
-  // bits 8:0 of the key enter the home directly, so x can be steered onto any home
-  function automatic key_t key_with_home(logic [ROW_BITS:0] home);
+  // bits 8:0 of the key enter home bits 9:1 directly and home bit 0 is the parity of those nine, so x can be
+  // steered onto any home that voxel_home returns
+  function automatic key_t key_with_home(logic [SLOT_BITS-1:0] home);
     key_t key;
     key = random_key();
-    key.x[ROW_BITS:0] = key.x[ROW_BITS:0] ^ voxel_home(key) ^ home;
+    key.x[ROW_BITS:0] = key.x[ROW_BITS:0] ^ window_of(voxel_home(key)) ^ window_of(home);
     return key;
   endfunction
 
@@ -234,10 +240,10 @@ module scheduler_tb;
   // fillers crowd a neighbor's home so that it lands at probe step filler/2, or not at all
   function automatic void add_chain_center(key_t center, int max_size, bit wrap);
     key_t neighbor;
-    logic [ROW_BITS:0] home;
+    logic [SLOT_BITS-1:0] home;
     int fillers;
     if (wrap) begin
-      center.x[ROW_BITS:0] = center.x[ROW_BITS:0] ^ voxel_home(forward_key(center, 0)) ^ 9'h1ff;
+      center.x[ROW_BITS:0] = center.x[ROW_BITS:0] ^ window_of(voxel_home(forward_key(center, 0))) ^ 9'h1ff;
     end
     void'(add_voxel(center, 1 + random_below(max_size)));
     for (int index = 0; index < 13; index++) begin
@@ -319,7 +325,7 @@ module scheduler_tb;
             if (probe_length > 4 && found < 0) begin
               second_row_absent++;
             end
-            if (probe_length > 4 && voxel_home(forward_key(voxel_key[voxel], index)) >= 9'h1fe) begin
+            if (probe_length > 4 && voxel_home(forward_key(voxel_key[voxel], index)) >= 10'h3fc) begin
               wrapped++;
             end
             if (found >= 0) begin
@@ -738,6 +744,9 @@ module scheduler_tb;
       end
       if (lane_clock_enable != (phase == PHASE_PAIR)) begin
         fail($sformatf("lane_clock_enable %0b in phase %0d", lane_clock_enable, phase));
+      end
+      if (queue_clock_enable != (phase == PHASE_LOAD)) begin
+        fail($sformatf("queue_clock_enable %0b in phase %0d", queue_clock_enable, phase));
       end
       if (load_enable != (phase == PHASE_LOAD && !points_finished)) begin
         fail($sformatf("load_enable %0b in phase %0d", load_enable, phase));

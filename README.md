@@ -18,6 +18,9 @@ selects the level, and each level builds into `build/LEVEL/`.
 | `vxc` | 240.678 x 162.000 um | 53.0% | turned, changed abstract | release 1.0, signed off; signed off again at commit df01ba2 within the record of release 1.0; not ready for hand-off (parent array pin access) |
 | `vxc_tall` | 254.610 x 171.180 um | 47.3% (requirements: 53%) | standing in MX, kit's abstract | **release 1.1**, commit df01ba2: signed off, `--release` passed, handed off; the level that chip integration takes |
 
+The main branch now holds the RTL of release 1.2, reopened for the load rate alone, which no sign-off run has
+judged yet (Release 1.2 below). The status above is that of the release commits.
+
 ![routed layout](doc/vxc_layout.png)
 
 The picture shows the routed database of the sixth sign-off run, release 1.0 (`make picture`
@@ -82,6 +85,45 @@ HOME and the locked limits in place (runs/signoff_ninth.rst, runs/release_1_1.rs
   mode that failed in the eighth run (`rst_n` to the core reset synchronizer's first stage, -4.1 ps) reads
   +40.4 ps with the three buffers that flow/reset_tree.tcl now puts in front of that stage at placement.
 
+## Release 1.2: the load rate, not yet signed off
+
+The RTL was reopened for the load rate, and for nothing else, because both levels missed the requirements' one
+point per cycle: the top-level testbench's `test=load_rate` measured 0.70 on the tile `random_01`, and the
+hasher's unit testbench 0.80 with random points and 0.80 with every point a new voxel. The change
+(doc/spec.rst, Voxels and hashing and Load rate):
+
+- the home is a 10-bit slot whose bit 0 picks the first bank of each pair, so allocations spread over the four
+  banks while the eight-slot windows, and with them every label, cluster ID and overflow, stay as they were;
+- the write queue has eight entries, every one reachable, and each bank takes one entry in every cycle that the
+  probe, a lookup and the clear leave it free; the entry of each bank is chosen from registers and its word is
+  driven on the data pins in every cycle;
+- the select stage forwards by key from every entry and from an entry that drained in the cycle of the read,
+  and takes its slot decisions per bank;
+- the scheduler's row buffer loads on every walk read, which takes the hash banks' read data off the enable of
+  its list registers (the +3.3 ps path of release 1.1), without a lookup cycle;
+- the queue's entry fields sit behind a fourth clock gate, open only in the load phase.
+
+Rates on this RTL (`make bench` and `make unit-hasher`, seed 1, in the working tree of this commit):
+
+| Testbench and tile | Releases 1.0 and 1.1 | This RTL | Aim |
+|---|---|---|---|
+| top level, `test=load_rate`, `random_01` | 0.70 | 0.817 (allowed by its probe steps: 0.817) | goal 0.776, 95% of the allowed rate |
+| top level, `test=load_rate`, `load_scatter` | 1.0 | 1.000 | goal 0.95 |
+| top level, `test=load_rate`, `load_one_bank` | 0.50 | 0.513 (rebuilt tile, 128 voxels) | bound 0.50, in signoff/pending |
+| unit, random points in 8 x 8 x 4 voxels | 0.80 | 0.995 | 0.95 |
+| unit, every point a new voxel, distinct homes | 0.80 | 0.994 | 0.95 |
+| unit, every point a new voxel, random keys | 0.68 | 0.771 (75 later probe steps, allowed 0.773) | 95% of the allowed rate |
+| unit, runs of 16 points in each of 128 voxels | 1.00 | 1.000 | 1.00 |
+| unit, every slot write in bank 0 | 0.50 | 0.513 | bound 0.50, in signoff/pending |
+
+The lane occupancy of the dense tile is 75.8% (`test=workload`), and the first-label latency of `r2_pair` is the
+311 cycles that the specification now derives (Throughput, Label latency). The hasher grew by about 3,400 cells in
+synthesis, more than the 1,500 planned, mostly in the four drain selections of eight 71-bit entries, and the
+starting utilization of `vxc` in its fixed outline rose from 53.0% to 53.7% (runs/load_rate_place.rst).
+
+Not run yet: the clean-checkout `make signoff` of both levels, `--release` and the hand-off of `vxc_tall`.
+Release 1.2 is therefore not made, and releases 1.0 (commit 594aa8e) and 1.1 (commit df01ba2) stand.
+
 ## Targets
 
 `vxc`: the sixth sign-off run (release 1.0, commit 594aa8e) and its corner runs; the ninth run rebuilt `vxc` at
@@ -99,7 +141,7 @@ sign-off run (release 1.1, commit df01ba2) and its corner runs, whose figures eq
 | Static drop | 2.4% at the workload, 2.0% in the power window, every corner | SS: VDD 1.96%, VSS 1.89%; TT: 1.68%, 1.55%; FF: 1.54%, 1.33% (estimate: SRAM power from the specification) | SS: VDD 1.65%, VSS 1.61%; TT: 1.37%, 1.33%; FF: 1.23%, 1.16% (estimate) |
 | Power in the window | (sizes the grid) | 87.3 mW SS, 92.0 mW TT, 102.1 mW FF (estimate) | 87.7 mW SS, 92.5 mW TT, 102.9 mW FF (estimate) |
 | Lane occupancy, dense tile | at least 70% | 75.9% (`test=workload`) | 75.9% |
-| Load rate | one point per cycle | 0.70 random, 1.0 scattered, 0.50 with every slot write in one bank: not met, in signoff/pending | the same RTL: not met |
+| Load rate | one point per cycle | not met: top-level `test=load_rate` 0.70 (`random_01`), 1.0 (`load_scatter`), 0.50 (`load_one_bank`); unit testbench 0.80 (random points), 0.80 (distinct homes), 0.68 (random keys), 0.50 (one bank), 1.00 (runs) | the same RTL, the same figures; the release 1.2 RTL reaches the rates in Release 1.2 above, not yet signed off |
 | Mutants caught | at least 85% of all, 70% in control logic (sign-off's bars) | 27 of 30 (90%), 18 of 20 in control logic (90%) | the same |
 | Placed cells | about 50,000 | 54,384, fill and taps not counted | 54,662 |
 | Routing, DRC, LVS | clean | clean (0 router violations; DRC on the deck's 85 drawn windows of 425; LVS by tracing, the kit has no deck) | clean (0 router violations; DRC on 94 drawn windows of 468; LVS by tracing), all macros on the kit's abstracts |
@@ -161,10 +203,10 @@ at +40.4 ps.
 
 Open:
 
-- **vxc_tall setup margin.** `vxc_tall` closes setup at SS with +3.3 ps, on a hash bank's read into the
+- **vxc_tall setup margin.** Release 1.1 closes setup at SS with +3.3 ps, on a hash bank's read into the
   scheduler's list registers through a decode and three placement buffers (runs/signoff_eighth.rst; the same
-  path and slack in the ninth run); the SRAM's
-  timing view on that path is typical only.
+  path and slack in the ninth run); the SRAM's timing view on that path is typical only. The release 1.2 RTL
+  takes the read data off that enable; no routed run has measured it yet.
 - **vxc_tall outline.** 47.3% starting utilization against the requirements' 53% (signoff/pending,
   `outline_vxc_tall`).
 - **Parent array pin access (`vxc`).** The layout of `vxc` reaches the parent array's pins on M5 of a copy of its abstract, and
@@ -173,13 +215,15 @@ Open:
   (runs/parent_access_trial.rst). **The block is not ready for hand-off on that account.** doc/integration.rst
   (Parent array pin access) gives the condition on the memory under which V4 vias onto its pins connect the
   layout. `vxc_tall` stands the array on the kit's abstract instead.
-- **Load rate (both levels).** 0.50 point per cycle when every slot write of a tile lands in one hash bank, below one point
-  per cycle (0.70 with random points, 1.0 scattered). The specification guarantees one point every two cycles.
-  It stays in signoff/pending for this release.
+- **Load rate (both levels).** Releases 1.0 and 1.1 miss one point per cycle (Targets). The release 1.2 RTL
+  reaches the rates that its probe steps allow, and stays at 0.50 point per cycle when every slot write of a
+  tile lands in one hash bank, because each point then reads and writes that single-port bank; that case alone
+  stays in signoff/pending.
 - Five of the 51 drawn mutants survive the top-level testbench. Each changes no port, argued in full and, for
   three, proved on the unit (runs/mutant_survivors.rst). Mutant 14 is caught by `make unit-clock-gates`, which
-  sign-off does not count. The directed run's label-latency check holds the frozen RTL's 311 cycles, which the
-  specification does not state. Entry 3 of the hasher's write queue is never written.
+  sign-off does not count. In releases 1.0 and 1.1, entry 3 of the hasher's write queue is never written; in the
+  release 1.2 RTL all eight entries are (`make unit-hasher` checks it). The CI sign-off groups on the release 1.2
+  RTL leave three survivors (runs/load_rate_place.rst).
 - CI takes 25 to 36 minutes with both levels (the landing CI of commit df01ba2 passed in 1,513 s, that of
   92d7570 in 2,042 s, that of b9998ae in 2,163 s), over the requirements' aim of 20; synthesis and timing-driven global placement take most
   of it.
