@@ -30,3 +30,5 @@ final,0.0033,0,0.0086,0,0,7990,signoff_eighth.rst
 final,0.0305,0,-0.0041,0,0,7976,signoff_eighth.rst
 final,0.0033,0,0.0086,0,0,7990,signoff_ninth.rst
 final,0.0255,0,0.0083,0,0,7977,signoff_ninth.rst
+place,-0.0167,-0.0181,,,,8259,load_rate_place.rst
+place,-0.0060,-0.0103,,,,8246,load_rate_place.rst

@@ -1,0 +1,113 @@
+Load-rate RTL judged at placement
+=================================
+
+The RTL of release 1.2 (the 10-bit home, the eight-entry write queue with a drain per bank, the per-bank select
+and the scheduler's row buffer) was synthesized and placed on both levels in the build folder of the working
+checkout with ``make synth`` and ``make LEVEL=... place``, four times while the hasher's select stage was
+reworked. The fourth pass is the RTL of commit 37f08b5, and its place-stage log holds the new reports of
+flow/place.tcl (hash bank data, hash lookup). Figures use ideal clocks and placement parasitics at SS,
+with the scan flops, clock gates, uncertainty and derates of constraints/vxc_func.sdc, as in the flow's own
+report at the end of the place stage. Endpoint lists were read from the placed databases with
+``report_checks -group_path_count 40 -endpoint_path_count 1`` after ``set_estimates`` and
+``estimate_parasitics -placement``. Nothing was routed.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.1 (ninth run)
+     - fourth pass (37f08b5)
+   * - hasher cells, synthesis
+     - 6,368
+     - 9,911
+   * - cells, synthesis
+     - 56,174
+     - 59,701
+   * - flip-flops
+     - 6,523
+     - 6,830
+   * - starting utilization, ``vxc`` / ``vxc_tall``
+     - 53.0% / 47.3%
+     - 54.2% / 48.4%
+   * - placed cells, taps aside, ``vxc`` / ``vxc_tall``
+     - 52,521 / 52,467
+     - 55,800 / 55,574
+   * - utilization after placement, ``vxc`` / ``vxc_tall``
+     - 52.6% / 47.0%
+     - 53.9% / 48.0%
+
+The hasher grew by about 3,500 cells against the 1,500 of the plan. Most of the growth is the four drain
+selections, each an 8:1 choice of a 71-bit entry (word and row), the 288 added entry registers with their load
+multiplexers, and the forward and slot compares over eight entries. The outline is fixed, so the starting
+utilization of ``vxc`` rose to 54.2%.
+
+Timing at placement
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - ``vxc``
+     - ``vxc_tall``
+     - worst path
+   * - release 1.1 (ninth run)
+     - +47.5 ps
+     - +27.0 ps
+     -
+   * - 1: first queue RTL, slot words chosen by a bank multiplexer ahead of the compare
+     - -39.4 ps
+     - not read
+     - hash bank read, key compare, slot decision, ``commit_next``
+   * - 2: compares per bank, slot decisions after a multiplexer of the compare bits
+     - -58.5 ps
+     - -66.4 ps
+     - the same
+   * - 3: decisions per bank, forwarded terms from registers
+     - -12.5 ps
+     - -52.7 ps
+     - hash bank read, key compare, retry, ``unissued``
+   * - 4: retry per pair from the mismatch of each bank, ``unissued`` derived
+     - -16.7 ps
+     - -6.0 ps
+     - ``vxc``: reset synchronizer to ``lbl_tvalid``; ``vxc_tall``: bank read to ``point_count``
+
+In the first two passes the head and count of the open voxel passed seven gates after the key compare, through
+the slot decision, the forwarding multiplexer and the register's load multiplexer. The second pass also let the
+reservation reach the eighth queue entry, which does not touch this path. The third pass takes the append and
+allocation decisions per bank, from each bank's compare and that of the other bank of its pair, with the
+forwarded head and count from registers. That moved the worst path to the retry, which reached the buffer
+counters through four more gates. The fourth pass writes the retry as the mismatch of both banks of the probed
+pair against terms gathered from registers, and drops the ``unissued`` counter, which always equalled
+``point_count`` less the point in the select stage.
+
+Worst paths of the fourth pass, ``vxc_tall``::
+
+    rd_out[55] (fakeram_256x64)      239.8
+    XNOR2x2, OR4x1, OR5x1, OR4x1      484.9   key compare of bank 2
+    BUFx6f, AO21x1, OR3x1             607.9   mismatch, pair held by other keys
+    OA211x2, OA211x2, OA21x2, OR2x2   756.9   retry and the count update
+    ... point_count[1]_reg/D          835.6   slack -6.0
+
+    hash bank data:   queue_valid[0] -> g_bank[2] wd_in[37]    slack +120.5
+    hash lookup:      g_bank[2] rd_out -> u_scheduler.walk_row  slack +125.5
+
+In ``vxc`` the worst hash select path ends at ``point_count`` with -1.3 ps, and those into the open-voxel
+register have +2.6 ps or more. Its worst path, -16.7 ps, runs from the core reset's second
+synchronizer stage through the reset tree's short branch (135 ps of wire) and the ``lbl_tvalid`` gate (106 ps) to
+the port, as in the placement runs of ``vxc_tall`` (runs/vxc_tall_place.rst), where the repair stage closed it.
+
+The paths into the hash banks' data pins, which the plan moved off the issue decision, have +115.9 ps
+(``vxc``) and +120.5 ps (``vxc_tall``). The lookup path of release 1.1's worst ``vxc_tall`` endpoint, bank read
+into the scheduler's list registers, is no longer among the 40 worst endpoints, and the worst path out of the
+bank reads into the scheduler has +110.5 ps and +125.5 ps.
+
+Open
+----
+
+The hash select paths stand within a few picoseconds of zero at placement, and at release 1.1 the tree and the
+repair took about 24 ps from the worst ``vxc_tall`` path between placement and sign-off. The clean-checkout
+``make signoff`` of commit 37f08b5 judges them.

@@ -119,7 +119,7 @@ Rates on this RTL (`make bench` and `make unit-hasher`, seed 1, in the working t
 The lane occupancy of the dense tile is 75.8% (`test=workload`), and the first-label latency of `r2_pair` is the
 311 cycles that the specification now derives (Throughput, Label latency). The hasher grew by about 3,400 cells in
 synthesis, more than the 1,500 planned, mostly in the four drain selections of eight 71-bit entries, and the
-starting utilization of `vxc` in its fixed outline rose from 53.0% to 53.7% (runs/load_rate_place.rst).
+starting utilization of `vxc` in its fixed outline rose from 53.0% to 54.2%, and that of `vxc_tall` from 47.3% to 48.4% (floorplan stage, runs/load_rate_place.rst).
 
 Not run yet: the clean-checkout `make signoff` of both levels, `--release` and the hand-off of `vxc_tall`.
 Release 1.2 is therefore not made, and releases 1.0 (commit 594aa8e) and 1.1 (commit df01ba2) stand.
@@ -182,6 +182,7 @@ module and the ORFS ASAP7 platform at `$FLOW_HOME`.
 | `make parent-trial` | the routed `vxc` layout on the kit's abstract of the parent array, with the two landing vias, judged by sign-off |
 | `make picture` | the layout picture of a level, `doc/LEVEL_layout.png` |
 | `make cases` | regenerates the testbench's case files from the reference model |
+| `make unit-queue-model` | the exhaustive search of the hasher's write-queue occupancy under its reservation rule (model/queue_occupancy.py), part of `make unit` |
 
 ## Closed and open
 
