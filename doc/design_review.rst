@@ -419,8 +419,9 @@ testbench. The rows are numbered LR to keep them apart from the layout findings 
        drains its old word (head L) beside P's read. If P forwards from the drained copy, it links to L with
        count n+1 and M drops out of the list.
      - moderate
-     - A drained entry is compared from its registers only if no merge retook it in that cycle. A retaken entry
-       stays valid with the newer word.
+     - The key is compared in the issue cycle with the entries valid then, and the forwarded word is read at
+       the select stage from the matched entry's registers, which a drain leaves in place and a merge at
+       that edge rewrites with the newer word.
      - ``make unit-hasher`` case c (P links to M with count n+2, 6 of 9 timings reach the event) and case b;
        500 random tiles against the model
    * - LR5

@@ -430,11 +430,13 @@ searches every sequence of probes, pairs, merges and retries under this rule: it
 loses a write and fills all eight entries. With the candidate counted as well, the eighth entry is never used,
 and with one entry more promised, a write is lost.
 
-The select stage compares the point's key with the open voxel and with every queue entry, and the open voxel
-wins because it is younger. An entry that drained in the cycle of the probe's read is compared too, from the
-copy left in its registers, because the probe cannot see that write. When a merge retook the entry in the same
-cycle, the entry holds the newer word and is compared as a live entry instead. A slot of the probed pair that
-the open voxel or a live entry holds counts as taken for an allocation.
+A point is forwarded from the open voxel or from a queue entry that holds its key, and the open voxel wins
+because it is younger. The key compares are made in the issue cycle, against the entries valid in that cycle
+and against the slot write that the open voxel makes at the end of it, and the select stage reads the head,
+count and slot from the matched entry's registers. At that time they hold the newest word of the slot: an entry
+that drained in the cycle of the probe's read keeps its registers, although the probe cannot see that write,
+and an entry that a merge retook in that cycle holds the merged word. A slot of the probed pair that the open
+voxel or a valid entry holds counts as taken for an allocation.
 
 ``pt_tready`` falls when the point buffer is full. With ``pt_tvalid`` held high this happens only while a point
 needs a later probe step or the queue has no room for another probe.
@@ -563,8 +565,9 @@ measures the first on the clock tree and final databases.
 
 The clock gates are ``ICGx1`` cells behind ``vxc_clock_gate``. Each enable is a register of the scheduler, ORed
 with the synchronized reset, and ``scan_en`` drives every test enable. The write queue's gate is open only in the
-load phase, so the queue's entry fields do not clock in the pair phase, in which the hasher's own gate stays open
-for the lookups. The queue's valid bits stay on the hasher's clock, because the clear must empty them.
+load phase, so the queue's entry fields and the keys that the point buffer keeps for the forward compares do not
+clock in the pair phase, in which the hasher's own gate stays open for the lookups. The queue's valid bits stay
+on the hasher's clock, because the clear must empty them.
 
 Timing budgets
 --------------

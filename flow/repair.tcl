@@ -51,8 +51,11 @@ report_mode "before repair, $mode mode"
 
 # hold keeps 10 ps for the step from placement estimates to extracted wires
 set hold_margin 10
+
+# Setup keeps 20 ps. The hash select paths cross from the banks to the hasher's logic, and their slack fell
+# from +8.1 ps here to -14.5 ps at global routing in vxc_tall (runs/load_rate_place.rst).
 if {$mode eq "func"} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 70
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 

@@ -71,6 +71,7 @@ module vxc_hasher
   // hashed points in arrival order
   logic [SLOT_BITS-1:0] point_home [POINT_DEPTH];
   point_t point_value [POINT_DEPTH];
+  key_t point_key [POINT_DEPTH];
   logic [INDEX_BITS-1:0] point_number [POINT_DEPTH];
   logic point_follows [POINT_DEPTH];
   logic [POINT_PTR_BITS-1:0] write_ptr;
@@ -99,6 +100,16 @@ module vxc_hasher
         point_value[e] <= in_point;
         point_number[e] <= in_index;
         point_follows[e] <= in_follows;
+      end
+    end
+
+    // The key is kept from the hash so that the issue's forward compares start from a register. Points
+    // arrive only in the load phase, so it takes the queue's clock.
+    always_ff @(posedge queue_clk) begin
+      if (!rst_n) begin
+        point_key[e] <= '0;
+      end else if (push && write_ptr == POINT_PTR_BITS'(e)) begin
+        point_key[e] <= in_key;
       end
     end
   end
@@ -147,7 +158,6 @@ module vxc_hasher
 
   // write queue
   logic queue_valid [QUEUE_DEPTH];
-  logic queue_copy [QUEUE_DEPTH];
   logic [ROW_BITS-1:0] queue_row [QUEUE_DEPTH];
   logic [1:0] queue_bank [QUEUE_DEPTH];
   key_t queue_key [QUEUE_DEPTH];
@@ -197,6 +207,7 @@ module vxc_hasher
 
   // probe issue
   logic [POINT_PTR_BITS-1:0] issue_ptr;
+  key_t issue_key;
   logic [ROW_BITS-1:0] issue_row;
   logic issue_pair;
   logic issue_first;
@@ -217,6 +228,7 @@ module vxc_hasher
   logic issue_read;
 
   assign issue_ptr = point_after(head_ptr, select_valid);
+  assign issue_key = point_key[issue_ptr];
   // only the point in the select stage is issued and still buffered
   assign candidate = (point_count != (POINT_PTR_BITS + 1)'(select_valid));
   assign candidate_read = candidate & ~issue_follows;
@@ -346,18 +358,15 @@ module vxc_hasher
   logic [INDEX_BITS-1:0] forward_head;
   logic [COUNT_BITS-1:0] forward_count;
 
-  assign commit_key_hit = commit_resolved & (commit_key == select_key);
+  logic select_open_hit;
+  logic [QUEUE_DEPTH-1:0] select_queue_hit;
 
-  // An entry that drained in the cycle of the probe's read is still compared by key, from the copy
-  // that it left in its registers. Its slot lies outside the probed pair, so it needs no slot compare.
-  always_comb begin
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      queue_key_hit[e] = (queue_valid[e] | queue_copy[e]) & (queue_key[e] == select_key);
-    end
-  end
+  // key compares registered at the issue, below
+  assign commit_key_hit = commit_resolved & select_open_hit;
+  assign queue_key_hit = select_queue_hit;
 
   // The open voxel is younger than any queue entry, so it wins. A key has one slot and a slot one
-  // entry, so at most one entry or copy matches.
+  // entry, so at most one entry matches.
   always_comb begin
     forward = commit_key_hit | (|queue_key_hit);
     forward_overflow = commit_key_hit & commit_overflow;
@@ -492,7 +501,7 @@ module vxc_hasher
       select_row <= issue_row;
       select_pair <= issue_pair;
       select_first <= issue_first;
-      select_key <= voxel_key(point_value[issue_ptr], shift);
+      select_key <= issue_key;
     end
   end
 
@@ -537,19 +546,19 @@ module vxc_hasher
   logic [QUEUE_DEPTH-1:0] queue_same;
   logic [QUEUE_DEPTH-1:0] queue_take;
 
+  logic [QUEUE_DEPTH-1:0] queue_free;
+
+  // the lowest free entry is chosen from the valid bits alone, beside the slot compares
   always_comb begin
-    logic found;
-    found = 1'b0;
+    logic lower_free;
+    lower_free = 1'b0;
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
       queue_same[e] = queue_valid[e] & (queue_row[e] == commit_row) & (queue_bank[e] == commit_bank);
-      found = found | queue_same[e];
+      queue_free[e] = ~queue_valid[e] & ~lower_free;
+      lower_free = lower_free | ~queue_valid[e];
     end
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      queue_take[e] = commit_insert & queue_same[e];
-      if (commit_insert && !found && !queue_valid[e]) begin
-        queue_take[e] = 1'b1;
-        found = 1'b1;
-      end
+      queue_take[e] = commit_insert & (queue_same[e] | (~(|queue_same) & queue_free[e]));
     end
   end
 
@@ -557,10 +566,8 @@ module vxc_hasher
     always_ff @(posedge clk) begin
       if (!rst_n || flush) begin
         queue_valid[e] <= 1'b0;
-        queue_copy[e] <= 1'b0;
       end else begin
         queue_valid[e] <= queue_take[e] | (queue_valid[e] & ~drained[e]);
-        queue_copy[e] <= drained[e] & ~queue_take[e];
       end
     end
 
@@ -579,6 +586,30 @@ module vxc_hasher
         queue_head[e] <= commit_index;
         queue_count[e] <= commit_count;
       end
+    end
+  end
+
+  // Forward compares are made at the issue, against the entries valid then and the slot write that the
+  // open voxel makes at the same edge. The select stage reads the matched entry's registers, which then
+  // hold the newest word of the slot: a drain at that edge leaves them, and a merge rewrites them.
+  logic [QUEUE_DEPTH-1:0] issue_queue_hit;
+  key_t open_key;
+
+  assign open_key = select_valid ? select_key : commit_key;
+
+  always_comb begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      issue_queue_hit[e] = queue_valid[e] & (queue_key[e] == issue_key);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_open_hit <= 1'b0;
+      select_queue_hit <= '0;
+    end else begin
+      select_open_hit <= (open_key == issue_key);
+      select_queue_hit <= issue_queue_hit | ((commit_insert && commit_key == issue_key) ? queue_take : '0);
     end
   end
 

@@ -105,6 +105,61 @@ The paths into the hash banks' data pins, which the plan moved off the issue dec
 into the scheduler's list registers, is no longer among the 40 worst endpoints, and the worst path out of the
 bank reads into the scheduler has +110.5 ps and +125.5 ps.
 
+Clean-checkout run of 37f08b5, stopped at global routing
+--------------------------------------------------------
+
+``make signoff`` ran in a fresh clone of commit 37f08b5 (empty build folder and HOME, the locked limits beside
+it) from 01:55 and was stopped at 02:45, after the global routing of both levels, because the estimate there
+left too little for the step to extracted wires. ``.ci/run`` ran in a second fresh clone beside it and passed
+its 12 steps in 2,066 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, worst setup at SS
+     - ``vxc``
+     - ``vxc_tall``
+     - ``vxc`` / ``vxc_tall``, release 1.1 (ninth run)
+   * - after repair, placement parasitics
+     - +8.8 ps
+     - +8.1 ps
+     - +18.9 ps / +27.8 ps
+   * - global routing estimate
+     - -27.7 ps (TNS -454.6 ps)
+     - -14.5 ps (TNS -260.1 ps)
+     - +0.1 ps / -10.9 ps
+   * - sign-off
+     - not reached
+     - not reached
+     - +25.5 ps / +3.3 ps
+
+Release 1.1 gained 14 to 25 ps from the global routing estimate to sign-off, which would leave both levels
+near zero. The two worst paths at global routing were new::
+
+    vxc:      select_key[7]_reg (clock 334.2, QN 448.1, 13 loads per bit), buffer, XOR2, OR4, OR4, OR4,
+              OR5 (825.3, the compare with a queue entry), AND4, AND5, AND2, AND4 (forward), buffer,
+              AO221, AO221, OA211 -> store_word[51]_reg/D 1180.5, slack -27.7
+    vxc_tall: commit_bank[0]_reg, XNOR2, AND4, AND5, AND4 (slot compare with an entry), NOR2, AND4, AND3,
+              NAND2, OR3, OR2, AO21 (the free-entry chain), two buffers, NAND2, OA211
+              -> queue_head[1][21]_reg/D 1131.2, slack -14.5
+
+The forward compares ran from the select stage's key register, which also drives the four bank compares,
+against every entry, and the forward decision then gated the bank path's head and count. The queue's free
+entry was chosen behind the slot compares, one entry after another.
+
+Fifth pass
+----------
+
+The forward compares move to the issue cycle: the key being issued is compared with the entries valid in that
+cycle and with the slot write that the open voxel makes at the same edge, and the hits are registered. The
+select stage reads the matched entry's registers, which hold the newest word of that slot at that time,
+whether the entry drained (it keeps its registers) or a merge rewrote it at that edge, so the copy flags of
+drained entries are no longer needed. The lowest free entry is found from the valid bits alone, beside the slot
+compares. flow/repair.tcl repairs setup to a margin of 20 ps instead of 5, to cover the fall from the repair
+estimate to global routing that this run showed.
+
+FIFTH_PASS
+
 Open
 ----
 

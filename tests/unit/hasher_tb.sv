@@ -193,6 +193,7 @@ module hasher_tb;
   int point_seen_cycle [MAX_POINTS];
   int store_cycle [MAX_POINTS];
   logic [INDEX_BITS-1:0] store_next [MAX_POINTS];
+  logic [COUNT_BITS-1:0] store_count [MAX_POINTS];
   int stores_seen;
   int inits_seen;
   int first_push_cycle;
@@ -233,6 +234,7 @@ module hasher_tb;
       if (stores_seen < MAX_POINTS) begin
         store_cycle[stores_seen] = cycle;
         store_next[stores_seen] = store_word.next;
+        store_count[stores_seen] = u_hasher.commit_count;
       end
       stores_seen++;
     end
@@ -262,24 +264,22 @@ module hasher_tb;
   int pending_writes = 0;
   int point_retries [MAX_POINTS];
   bit point_forwarded [MAX_POINTS];
-  logic [QUEUE_ENTRIES-1:0] point_copies [MAX_POINTS];
+  logic [QUEUE_ENTRIES-1:0] point_drained [MAX_POINTS];
+  logic [QUEUE_ENTRIES-1:0] point_hits [MAX_POINTS];
   int point_select_cycle [MAX_POINTS];
   int point_entry [MAX_POINTS];
   bit select_seen = 1'b0;
   bit select_retry;
   bit select_forward;
-  logic [QUEUE_ENTRIES-1:0] select_copies;
+  logic [QUEUE_ENTRIES-1:0] select_drained;
+  logic [QUEUE_ENTRIES-1:0] select_hits;
+  logic [QUEUE_ENTRIES-1:0] issue_drained = '0;
   int select_cycle;
+  bit forward_watch = 1'b0;
 
   function automatic logic [QUEUE_ENTRIES-1:0] valid_entries();
     logic [QUEUE_ENTRIES-1:0] mask;
     for (int e = 0; e < QUEUE_ENTRIES; e++) mask[e] = u_hasher.queue_valid[e];
-    return mask;
-  endfunction
-
-  function automatic logic [QUEUE_ENTRIES-1:0] copies();
-    logic [QUEUE_ENTRIES-1:0] mask;
-    for (int e = 0; e < QUEUE_ENTRIES; e++) mask[e] = u_hasher.queue_copy[e] && !u_hasher.queue_valid[e];
     return mask;
   endfunction
 
@@ -293,7 +293,8 @@ module hasher_tb;
     for (int i = 0; i < MAX_POINTS; i++) begin
       point_retries[i] = 0;
       point_forwarded[i] = 1'b0;
-      point_copies[i] = '0;
+      point_drained[i] = '0;
+      point_hits[i] = '0;
       point_select_cycle[i] = -1;
       point_entry[i] = -1;
     end
@@ -357,23 +358,34 @@ module hasher_tb;
     if (!rst_n) begin
       select_seen = 1'b0;
       pending_writes = 0;
+      issue_drained = '0;
     end else begin
       if (select_seen) begin
         int index;
         index = int'(u_hasher.commit_index);
+        point_drained[index] |= select_drained;
         if (select_retry) begin
           point_retries[index]++;
         end else begin
           point_forwarded[index] = select_forward;
-          point_copies[index] = select_copies;
+          point_hits[index] = select_hits;
           point_select_cycle[index] = select_cycle;
         end
       end
+
+      // A point in the select stage issued in the cycle before, and its read took place in that cycle.
       select_seen = u_hasher.select_valid;
       select_retry = u_hasher.retry;
       select_forward = u_hasher.forward;
-      select_copies = copies();
+      select_drained = u_hasher.select_valid ? issue_drained : '0;
+      select_hits = u_hasher.select_queue_hit;
       select_cycle = cycle;
+      issue_drained = u_hasher.issue ? u_hasher.drained : '0;
+
+      if (forward_watch) begin
+        if (u_hasher.forward) fail("forward before the first point after the clear");
+        if (u_hasher.select_valid) forward_watch = 1'b0;
+      end
 
       for (int p = 0; p < 2; p++) begin
         if (u_hasher.drain_fire[2 * p] && u_hasher.drain_fire[2 * p + 1] && u_hasher.issue_read
@@ -680,19 +692,30 @@ module hasher_tb;
   endtask
 
   // directed case b: P reads while the entry holding its key drains into the other pair
-  task automatic case_copy_forward();
+  task automatic case_drain_forward();
     int hits;
     int errors_before;
+    int entry;
     errors_before = errors;
     hits = 0;
     keys_step_one();
     for (int idle = 0; idle < 4; idle++) begin
       steered_tile("ABCDFC", 5, idle, 5, 0);
       if (point_retries[2] != 1) fail($sformatf("first point of K retried %0d times", point_retries[2]));
-      if (point_entry[2] >= 0 && point_copies[5][point_entry[2]] && point_forwarded[5] && point_retries[5] == 0) hits++;
+      entry = point_entry[2];
+      if (entry >= 0 && point_drained[5][entry]) begin
+        hits++;
+        if (!point_forwarded[5] || point_retries[5] != 0) begin
+          fail($sformatf("P retried %0d times, not forwarded from entry %0d that drained in its read cycle",
+                         point_retries[5], entry));
+        end else if (point_hits[5] != QUEUE_ENTRIES'(1) << entry) begin
+          fail($sformatf("P forwarded from entries %b, its key is in entry %0d", point_hits[5], entry));
+        end
+      end
       if (store_next[5] !== INDEX_BITS'(2)) fail($sformatf("P links to %0d", store_next[5]));
+      if (store_count[5] !== COUNT_BITS'(2)) fail($sformatf("P gives count %0d, expected 2", store_count[5]));
     end
-    if (hits == 0) fail("no probe was forwarded from an entry that drained in its read cycle");
+    if (hits == 0) fail("the entry of K never drained in the cycle of P's read");
     $display("case b: forward from an entry draining in the read cycle, %0d of 4 timings: %s",
              hits, (errors == errors_before) ? "pass" : "FAIL");
   endtask
@@ -714,9 +737,16 @@ module hasher_tb;
         if (merge_drains > 0 && merge_drain_point == index_m && merge_drain_entry == point_entry[2]
             && point_select_cycle[index_p] == merge_drain_cycle + 1) begin
           hits++;
-          if (!point_forwarded[index_p] || point_retries[index_p] != 0) fail("P was not forwarded after the merge");
+          if (!point_forwarded[index_p] || point_retries[index_p] != 0) begin
+            fail("P was not forwarded after the merge");
+          end else if (point_hits[index_p] != QUEUE_ENTRIES'(1) << merge_drain_entry) begin
+            fail($sformatf("P forwarded from entries %b, M merged into entry %0d", point_hits[index_p], merge_drain_entry));
+          end
           if (store_next[index_p] !== INDEX_BITS'(index_m)) begin
             fail($sformatf("P links to %0d, expected M (%0d)", store_next[index_p], index_m));
+          end
+          if (store_count[index_p] !== store_count[index_m] + 1'b1 || store_count[index_p] !== COUNT_BITS'(3)) begin
+            fail($sformatf("P gives count %0d after M's %0d, expected 3", store_count[index_p], store_count[index_m]));
           end
           if (expect_word[index_p].next != INDEX_BITS'(index_m)) fail("the model does not link P to M");
         end
@@ -800,15 +830,20 @@ module hasher_tb;
       for (int b = 0; b < 4; b++) begin
         if (u_hasher.bank_write[b]) fail($sformatf("bank %0d written in reset", b));
       end
+      if (u_hasher.select_queue_hit != '0 || u_hasher.select_open_hit) begin
+        fail($sformatf("forward hits %b and %0b in reset", u_hasher.select_queue_hit, u_hasher.select_open_hit));
+      end
     end
+
+    // select_open_hit can rise on stale keys once the reset ends, so the forward itself is watched
     rst_n = 1'b1;
+    forward_watch = 1'b1;
     pt_tvalid = 1'b0;
     pt_tlast = 1'b0;
     load_enable = 1'b0;
     tile_accepting = 1'b0;
     repeat (2) tick();
     if (u_hasher.queue_used != 0) fail($sformatf("%0d queue entries after the reset", u_hasher.queue_used));
-    if (copies() != '0) fail("queue copy flag after the reset");
     if (!load_idle) fail("load_idle low after the reset");
     if (clear_done) fail("clear_done high after the reset");
 
@@ -837,6 +872,8 @@ module hasher_tb;
       fail($sformatf("first point taken in cycle %0d, the clear ended in cycle %0d", first_push_cycle, clear_end_cycle));
     end
     finish_tile("", rate);
+    if (forward_watch) fail("no point reached the select stage after the clear");
+    forward_watch = 1'b0;
     $display("case e: core reset with all %0d queue entries valid, clear, first access: %s",
              QUEUE_ENTRIES, (errors == errors_before) ? "pass" : "FAIL");
   endtask
@@ -943,7 +980,7 @@ module hasher_tb;
 
     // queue and bank schedule
     case_pair_drains();
-    case_copy_forward();
+    case_drain_forward();
     case_merge_drain();
     case_full_queue_retry();
     case_reset_full_queue();

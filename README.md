@@ -97,11 +97,13 @@ hasher's unit testbench 0.80 with random points and 0.80 with every point a new 
 - the write queue has eight entries, every one reachable, and each bank takes one entry in every cycle that the
   probe, a lookup and the clear leave it free; the entry of each bank is chosen from registers and its word is
   driven on the data pins in every cycle;
-- the select stage forwards by key from every entry and from an entry that drained in the cycle of the read,
-  and takes its slot decisions per bank;
+- the select stage forwards by key from every entry that was valid in the issue cycle, one that drains in the
+  cycle of the read included, with the compares made and registered at the issue, and takes its slot
+  decisions per bank;
 - the scheduler's row buffer loads on every walk read, which takes the hash banks' read data off the enable of
   its list registers (the +3.3 ps path of release 1.1), without a lookup cycle;
-- the queue's entry fields sit behind a fourth clock gate, open only in the load phase.
+- the queue's entry fields and the point buffer's keys sit behind a fourth clock gate, open only in the load
+  phase.
 
 Rates on this RTL (`make bench` and `make unit-hasher`, seed 1, in the working tree of this commit):
 
