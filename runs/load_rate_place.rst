@@ -3,13 +3,15 @@ Load-rate RTL judged at placement
 
 The RTL of release 1.2 (the 10-bit home, the eight-entry write queue with a drain per bank, the per-bank select
 and the scheduler's row buffer) was synthesized and placed on both levels in the build folder of the working
-checkout with ``make synth`` and ``make LEVEL=... place``, four times while the hasher's select stage was
-reworked. The fourth pass is the RTL of commit 37f08b5, and its place-stage log holds the new reports of
-flow/place.tcl (hash bank data, hash lookup). Figures use ideal clocks and placement parasitics at SS,
+checkout with ``make synth`` and ``make LEVEL=... place``, six times while the hasher's select stage was
+reworked. The fourth pass is the RTL of commit 37f08b5, whose place-stage log holds the new reports of
+flow/place.tcl (hash bank data, hash lookup), and the sixth that of commit ba6c1dd. Figures use ideal clocks
+and placement parasitics at SS,
 with the scan flops, clock gates, uncertainty and derates of constraints/vxc_func.sdc, as in the flow's own
 report at the end of the place stage. Endpoint lists were read from the placed databases with
 ``report_checks -group_path_count 40 -endpoint_path_count 1`` after ``set_estimates`` and
-``estimate_parasitics -placement``. Nothing was routed.
+``estimate_parasitics -placement``. The working checkout routed nothing; a clean-checkout run of 37f08b5 reached
+global routing (below).
 
 Size
 ----
@@ -20,29 +22,36 @@ Size
    * - Figure
      - release 1.1 (ninth run)
      - fourth pass (37f08b5)
+     - sixth pass (ba6c1dd)
    * - hasher cells, synthesis
      - 6,368
      - 9,911
+     - 10,303
    * - cells, synthesis
      - 56,174
      - 59,701
+     - 59,932
    * - flip-flops
      - 6,523
      - 6,830
+     - 6,948
    * - starting utilization, ``vxc`` / ``vxc_tall``
      - 53.0% / 47.3%
      - 54.2% / 48.4%
+     - 54.3% / 48.4%
    * - placed cells, taps aside, ``vxc`` / ``vxc_tall``
      - 52,521 / 52,467
      - 55,800 / 55,574
+     - 55,788 / 55,820
    * - utilization after placement, ``vxc`` / ``vxc_tall``
      - 52.6% / 47.0%
      - 53.9% / 48.0%
+     - 53.9% / 48.2%
 
-The hasher grew by about 3,500 cells against the 1,500 of the plan. Most of the growth is the four drain
+The hasher grew by about 3,900 cells against the 1,500 of the plan. Most of the growth is the four drain
 selections, each an 8:1 choice of a 71-bit entry (word and row), the 288 added entry registers with their load
-multiplexers, and the forward and slot compares over eight entries. The outline is fixed, so the starting
-utilization of ``vxc`` rose to 54.2%.
+multiplexers, and the forward and slot compares over eight entries. The sixth pass adds the 117 key registers of the point buffer. The outline is fixed, so the
+starting utilization of ``vxc`` rose to 54.3%.
 
 Timing at placement
 -------------------
@@ -158,11 +167,40 @@ drained entries are no longer needed. The lowest free entry is found from the va
 compares. flow/repair.tcl repairs setup to a margin of 20 ps instead of 5, to cover the fall from the repair
 estimate to global routing that this run showed.
 
-FIFTH_PASS
+The sixth pass keeps each point's key in the point buffer from the hash, on the queue's clock, so that the
+issue's compares start from a register instead of the voxel shift. It is the RTL of commit ba6c1dd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - ``vxc``
+     - ``vxc_tall``
+     - worst paths
+   * - 5: forward compares at the issue, free entry from the valid bits
+     - -7.5 ps
+     - +0.7 ps
+     - ``vxc``: reset to ``lbl_tvalid``, hash paths +33.7 ps and more; ``vxc_tall``: the issue's compare
+       into ``select_queue_hit``, the open-voxel register +15.9 ps
+   * - 6: the key kept in the point buffer
+     - -59.8 ps
+     - -32.2 ps
+     - bank read, key compare, append decision, head and count into the open-voxel register; the retry
+       into ``point_count`` and ``head_ptr``
+
+The sixth pass changed no gate between the banks and the open-voxel register, yet synthesis and placement gave
+that path 50 to 90 ps less than in the fifth. Its worst instance in ``vxc`` runs through 11 cells after the
+bank read, with 82 and 78 ps on an OR3 and an AO222 that drive long wires and a 39 ps buffer ahead of the
+register. The select logic of the last four passes lies between -60 and +34 ps at placement for the same
+function, so the placement figure of this stage does not decide it. The repair stage, with its setup margin
+now 20 ps, and the routed database do.
+
+A clean-checkout ``make signoff`` of commit ba6c1dd was started at 03:41 in a fresh clone, with ``.ci/run`` in
+a second clone beside it.
 
 Open
 ----
 
-The hash select paths stand within a few picoseconds of zero at placement, and at release 1.1 the tree and the
-repair took about 24 ps from the worst ``vxc_tall`` path between placement and sign-off. The clean-checkout
-``make signoff`` of commit 37f08b5 judges them.
+The hash select paths stand between -60 and +34 ps at placement depending on the synthesis and placement of the
+same logic, and at release 1.1 the tree, the repair and routing took about 24 ps from the worst ``vxc_tall`` path
+between the repair stage and sign-off. A clean-checkout ``make signoff`` of commit ba6c1dd judges them.

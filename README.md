@@ -105,7 +105,7 @@ hasher's unit testbench 0.80 with random points and 0.80 with every point a new 
 - the queue's entry fields and the point buffer's keys sit behind a fourth clock gate, open only in the load
   phase.
 
-Rates on this RTL (`make bench` and `make unit-hasher`, seed 1, in the working tree of this commit):
+Rates on the RTL of commit ba6c1dd (`make bench` and `make unit-hasher`, seed 1; commit 37f08b5 gave the same figures):
 
 | Testbench and tile | Releases 1.0 and 1.1 | This RTL | Aim |
 |---|---|---|---|
@@ -119,12 +119,20 @@ Rates on this RTL (`make bench` and `make unit-hasher`, seed 1, in the working t
 | unit, every slot write in bank 0 | 0.50 | 0.513 | bound 0.50, in signoff/pending |
 
 The lane occupancy of the dense tile is 75.8% (`test=workload`), and the first-label latency of `r2_pair` is the
-311 cycles that the specification now derives (Throughput, Label latency). The hasher grew by about 3,400 cells in
-synthesis, more than the 1,500 planned, mostly in the four drain selections of eight 71-bit entries, and the
-starting utilization of `vxc` in its fixed outline rose from 53.0% to 54.2%, and that of `vxc_tall` from 47.3% to 48.4% (floorplan stage, runs/load_rate_place.rst).
+311 cycles that the specification now derives (Throughput, Label latency). The hasher grew by about 3,900 cells in
+synthesis, more than the 1,500 planned, mostly in the four drain selections of eight 71-bit entries. The
+starting utilization of `vxc` in its fixed outline rose from 53.0% to 54.3%, and that of `vxc_tall` from 47.3%
+to 48.4% (floorplan stage, runs/load_rate_place.rst).
 
-Not run yet: the clean-checkout `make signoff` of both levels, `--release` and the hand-off of `vxc_tall`.
-Release 1.2 is therefore not made, and releases 1.0 (commit 594aa8e) and 1.1 (commit df01ba2) stand.
+Setup on the hash select paths is the open risk. A clean-checkout run of commit 37f08b5 was stopped at global
+routing with -27.7 ps (`vxc`) and -14.5 ps (`vxc_tall`) there. Commit ba6c1dd moved the forward compares to
+the issue, chose the free queue entry from the valid bits and raised the repair stage's setup margin to 20 ps.
+The same select logic lies between -60 and +34 ps at placement from one synthesis to the next, so only the
+repair stage and the routed database will tell (runs/load_rate_place.rst).
+
+Not run yet: a clean-checkout `make signoff` of both levels to the end, `--release` and the hand-off of
+`vxc_tall`. Release 1.2 is therefore not made, and releases 1.0 (commit 594aa8e) and 1.1 (commit df01ba2)
+stand.
 
 ## Targets
 
