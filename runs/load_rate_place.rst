@@ -198,6 +198,33 @@ now 20 ps, and the routed database do.
 A clean-checkout ``make signoff`` of commit ba6c1dd was started at 03:41 in a fresh clone, with ``.ci/run`` in
 a second clone beside it.
 
+Sign-off groups of CI
+---------------------
+
+``signoff run signoff/vxc.toml --only lock,design,bench,coverage,mutants``, as ``make ci`` runs it in a fresh
+clone, passed on both commits. Every new hasher unit test passed beside it (``make unit``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - lines / branches covered
+     - mutants caught, all / control
+     - survivors
+   * - 37f08b5
+     - 99.85% / 99.79%
+     - 90.0% / 95.0%
+     - 0, 4, 15, 92
+   * - ba6c1dd
+     - 99.85% / 99.80%
+     - 93.3% / 95.0%
+     - 4, 15, 92
+
+No survivor lies in the changed hasher or scheduler logic. Mutants 0 (the applied shift loading at every legal
+word), 4 (a point-store walk count bit), 15 (the lane gate's enable stuck at 1, mutant 14 before the fourth clock
+gate was added) and 92 (a lane size register's reset) are those argued in
+runs/mutant_survivors.rst.
+
 Open
 ----
 

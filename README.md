@@ -234,7 +234,8 @@ Open:
   three, proved on the unit (runs/mutant_survivors.rst). Mutant 14 is caught by `make unit-clock-gates`, which
   sign-off does not count. In releases 1.0 and 1.1, entry 3 of the hasher's write queue is never written; in the
   release 1.2 RTL all eight entries are (`make unit-hasher` checks it). The CI sign-off groups on the release 1.2
-  RTL leave three survivors (runs/load_rate_place.rst).
+  RTL (commit ba6c1dd) catch 28 of the 30 mutants drawn from all logic and 19 of the 20 drawn from control
+  logic. The survivors, 4 and 15 and, in control logic, 92, are ones argued before (runs/load_rate_place.rst).
 - CI takes 25 to 36 minutes with both levels (the landing CI of commit df01ba2 passed in 1,513 s, that of
   92d7570 in 2,042 s, that of b9998ae in 2,163 s), over the requirements' aim of 20; synthesis and timing-driven global placement take most
   of it.
