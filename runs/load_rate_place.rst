@@ -196,7 +196,25 @@ function, so the placement figure of this stage does not decide it. The repair s
 now 20 ps, and the routed database do.
 
 A clean-checkout ``make signoff`` of commit ba6c1dd was started at 03:41 in a fresh clone, with ``.ci/run`` in
-a second clone beside it.
+a second clone beside it, which passed its 12 steps in 1,900 s. The run placed both levels exactly as the
+working checkout had (-59.8 and -32.2 ps), and the repair stage with its 20 ps margin brought them to +17.9 ps
+(``vxc``, a hash bank's data pin) and +20.4 ps (``vxc_tall``, a hash bank's address), against +8.8 and +8.1 ps
+for 37f08b5 with 5 ps. Global routing then read -33.2 ps (TNS -771.8 ps) and -34.5 ps (TNS -607.3 ps)::
+
+    vxc:      commit_bank[0]_reg (clock 342.4, QN 456.3), XOR2, OR4, OR4, OR5 (706.1, the slot compare with
+              an entry), AND4, AND3, INV, OR3, OR2, AO21 (917.0, merge or free entry), BUFx6f, BUFx10,
+              NAND2 (104.8 ps into its load), OA211 -> queue_count[0][40]_reg/D 1172.1 on queue_clk, slack -33.2
+    vxc_tall: u_union_find.queue_popped_reg, XNOR2, BUFx10, AND2 (144.8 ps), AO21, OA211, OR3, AO21, AND3,
+              AOI211, OA33, AO31, BUFx6f -> u_parent addr_in[10] 1143.4, slack -34.5;
+              commit_row[5]_reg to queue_head[1][18]_reg, the same queue path, -32.2
+
+The forward compare left the worst paths. The queue's take decision is now the hasher's worst: the open-voxel
+register's slot is compared with every entry, the merge-or-allocate choice follows, and the choice then loads
+72 bits in each entry, all in one cycle. The union-find's chase into the parent array's address, which the
+plan gives 568 ps for wire and one multiplexer, reached -34.5 ps in ``vxc_tall`` through a 145 ps AND2 on a
+long wire; in release 1.1 it was not among the worst paths at this stage. Release 1.1 gained 14 to 25 ps from
+global routing to sign-off, which would leave both levels about 10 to 20 ps short. The run was left to route
+until the session's stop, which ends it; its detailed routing was not read.
 
 Sign-off groups of CI
 ---------------------
@@ -228,6 +246,9 @@ runs/mutant_survivors.rst.
 Open
 ----
 
-The hash select paths stand between -60 and +34 ps at placement depending on the synthesis and placement of the
-same logic, and at release 1.1 the tree, the repair and routing took about 24 ps from the worst ``vxc_tall`` path
-between the repair stage and sign-off. A clean-checkout ``make signoff`` of commit ba6c1dd judges them.
+Setup is not closed on the release 1.2 RTL. At global routing of ba6c1dd both levels miss by about 33 ps, on the
+queue's take decision and, in ``vxc_tall``, on the union-find's chase into the parent array. The next change
+is to take the queue's slot compare out of the commit cycle: the select stage already compares its row with
+every entry for each bank (``bank_held``), so the matching entry of the chosen slot can be registered with the
+open voxel, corrected for the write and the drains of that edge. The hash select paths themselves stand between
+-60 and +34 ps at placement from one synthesis to the next.

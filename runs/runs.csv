@@ -32,3 +32,13 @@ final,0.0033,0,0.0086,0,0,7990,signoff_ninth.rst
 final,0.0255,0,0.0083,0,0,7977,signoff_ninth.rst
 place,-0.0167,-0.0181,,,,8259,load_rate_place.rst
 place,-0.0060,-0.0103,,,,8246,load_rate_place.rst
+repair,0.0088,0,,,,,load_rate_place.rst
+repair,0.0081,0,,,,,load_rate_place.rst
+groute,-0.0277,-0.4546,0.0014,0,,,load_rate_place.rst
+groute,-0.0145,-0.2601,0.0022,0,,,load_rate_place.rst
+place,-0.0598,-0.4437,,,,8279,load_rate_place.rst
+place,-0.0322,-0.3441,,,,8300,load_rate_place.rst
+repair,0.0179,0,,,,,load_rate_place.rst
+repair,0.0204,0,,,,,load_rate_place.rst
+groute,-0.0332,-0.7718,0.0038,0,,,load_rate_place.rst
+groute,-0.0345,-0.6073,-0.0053,0,,,load_rate_place.rst

@@ -124,11 +124,14 @@ synthesis, more than the 1,500 planned, mostly in the four drain selections of e
 starting utilization of `vxc` in its fixed outline rose from 53.0% to 54.3%, and that of `vxc_tall` from 47.3%
 to 48.4% (floorplan stage, runs/load_rate_place.rst).
 
-Setup on the hash select paths is the open risk. A clean-checkout run of commit 37f08b5 was stopped at global
-routing with -27.7 ps (`vxc`) and -14.5 ps (`vxc_tall`) there. Commit ba6c1dd moved the forward compares to
-the issue, chose the free queue entry from the valid bits and raised the repair stage's setup margin to 20 ps.
-The same select logic lies between -60 and +34 ps at placement from one synthesis to the next, so only the
-repair stage and the routed database will tell (runs/load_rate_place.rst).
+**Setup is not closed on this RTL.** A clean-checkout run of commit 37f08b5 was stopped at global routing with
+-27.7 ps (`vxc`) and -14.5 ps (`vxc_tall`) there, on the forward compare and the queue's free-entry chain.
+Commit ba6c1dd moved the forward compares to the issue, chose the free entry from the valid bits and raised the
+repair stage's setup margin to 20 ps. Its clean-checkout run repaired both levels to +17.9 and +20.4 ps and
+then read -33.2 and -34.5 ps at global routing: the queue's take decision (the open voxel's slot compared with
+every entry, then 72 bits loaded per entry, in one cycle) and, in `vxc_tall`, the union-find's chase into the
+parent array's address. Release 1.1 gained 14 to 25 ps between global routing and sign-off, which would not
+be enough (runs/load_rate_place.rst).
 
 Not run yet: a clean-checkout `make signoff` of both levels to the end, `--release` and the hand-off of
 `vxc_tall`. Release 1.2 is therefore not made, and releases 1.0 (commit 594aa8e) and 1.1 (commit df01ba2)
@@ -214,6 +217,9 @@ at +40.4 ps.
 
 Open:
 
+- **Release 1.2 setup.** The load-rate RTL (commit ba6c1dd) misses setup by about 33 ps at global routing on
+  both levels, on the write queue's take decision and, in `vxc_tall`, the union-find's chase into the parent
+  array (Release 1.2 above). The next change takes the queue's slot compare out of the commit cycle.
 - **vxc_tall setup margin.** Release 1.1 closes setup at SS with +3.3 ps, on a hash bank's read into the
   scheduler's list registers through a decode and three placement buffers (runs/signoff_eighth.rst; the same
   path and slack in the ninth run); the SRAM's timing view on that path is typical only. The release 1.2 RTL
