@@ -436,10 +436,7 @@ and against the slot write that the open voxel makes at the end of it, and the s
 count and slot from the matched entry's registers. At that time they hold the newest word of the slot: an entry
 that drained in the cycle of the probe's read keeps its registers, although the probe cannot see that write,
 and an entry that a merge retook in that cycle holds the merged word. A slot of the probed pair that the open
-voxel or a valid entry holds counts as taken for an allocation. The select stage also registers, with the open
-voxel, which entry will hold the point's slot in the commit cycle: an entry of that slot that does not drain at
-the edge, or the entry that the open voxel's write of the same slot takes at that edge. The commit then merges
-into that entry, or takes the lowest free one, without comparing slots.
+voxel or a valid entry holds counts as taken for an allocation.
 
 ``pt_tready`` falls when the point buffer is full. With ``pt_tvalid`` held high this happens only while a point
 needs a later probe step or the queue has no room for another probe.

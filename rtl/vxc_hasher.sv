@@ -164,8 +164,6 @@ module vxc_hasher
   logic [INDEX_BITS-1:0] queue_head [QUEUE_DEPTH];
   logic [COUNT_BITS-1:0] queue_count [QUEUE_DEPTH];
   logic [QUEUE_COUNT_BITS-1:0] queue_used;
-  logic [QUEUE_DEPTH-1:0] queue_same;
-  logic [QUEUE_DEPTH-1:0] queue_take;
 
   always_comb begin
     queue_used = '0;
@@ -410,9 +408,6 @@ module vxc_hasher
   logic last_step;
   logic overflow;
   logic [1:0] select_slot_bank;
-  logic [3:0] entry_slot [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0] select_entry;
-  logic select_same_write;
   logic [INDEX_BITS-1:0] select_next;
   logic [COUNT_BITS-1:0] select_base;
 
@@ -422,8 +417,7 @@ module vxc_hasher
       bank_second[b] = (b[1] == select_pair) & (b[0] != select_first);
       bank_held[b] = commit_resolved & ~commit_overflow & (commit_row == select_row) & (commit_bank == 2'(b));
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
-        entry_slot[e][b] = queue_valid[e] & (queue_row[e] == select_row) & (queue_bank[e] == 2'(b));
-        bank_held[b] = bank_held[b] | entry_slot[e][b];
+        bank_held[b] = bank_held[b] | (queue_valid[e] & (queue_row[e] == select_row) & (queue_bank[e] == 2'(b)));
       end
       bank_differs[b] = |(bank_read_data[b].key ^ select_key);
       bank_hit[b] = select_read & bank_read_data[b].valid & ~bank_differs[b];
@@ -459,22 +453,6 @@ module vxc_hasher
   assign allocate = ~forward & (|bank_allocate);
   assign passed = ~forward & pair_passed[select_pair];
   assign last_step = (head_step == 2'd3);
-
-  // The entry that holds the point's slot in the commit cycle is found here, so that the commit's merge
-  // needs no compare: an entry of the slot that does not drain at this edge, or the one that the open
-  // voxel's write of the same slot takes at this edge.
-  always_comb begin
-    if (forward) begin
-      select_same_write = commit_insert & (forward_row == commit_row) & (forward_bank == commit_bank);
-    end else begin
-      select_same_write = commit_insert & (commit_row == select_row) & (commit_bank == select_slot_bank);
-    end
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      select_entry[e] = ((forward ? queue_key_hit[e] : entry_slot[e][select_slot_bank]) & queue_valid[e] & ~drained[e])
-                        | (select_same_write & queue_take[e]);
-    end
-  end
-
   assign overflow = forward ? forward_overflow : (passed & last_step);
   // the register terms of the retry are gathered first, so that the key compares meet it in two gates
   assign retry_enable[0] = select_valid & ~forward & ~last_step & ~select_pair;
@@ -547,7 +525,6 @@ module vxc_hasher
       commit_key <= '0;
       commit_row <= '0;
       commit_bank <= '0;
-      queue_same <= '0;
       commit_index <= '0;
       commit_next <= '0;
       commit_base <= '0;
@@ -562,17 +539,21 @@ module vxc_hasher
       commit_bank <= forward ? forward_bank : select_slot_bank;
       commit_next <= select_next;
       commit_base <= select_base;
-      queue_same <= select_entry;
     end
   end
 
+  // queue update, merging writes to one slot
+  logic [QUEUE_DEPTH-1:0] queue_same;
+  logic [QUEUE_DEPTH-1:0] queue_take;
+
   logic [QUEUE_DEPTH-1:0] queue_free;
 
-  // queue update, merging writes to one slot; the lowest free entry is chosen from the valid bits alone
+  // the lowest free entry is chosen from the valid bits alone, beside the slot compares
   always_comb begin
     logic lower_free;
     lower_free = 1'b0;
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      queue_same[e] = queue_valid[e] & (queue_row[e] == commit_row) & (queue_bank[e] == commit_bank);
       queue_free[e] = ~queue_valid[e] & ~lower_free;
       lower_free = lower_free | ~queue_valid[e];
     end
