@@ -213,8 +213,26 @@ register's slot is compared with every entry, the merge-or-allocate choice follo
 72 bits in each entry, all in one cycle. The union-find's chase into the parent array's address, which the
 plan gives 568 ps for wire and one multiplexer, reached -34.5 ps in ``vxc_tall`` through a 145 ps AND2 on a
 long wire; in release 1.1 it was not among the worst paths at this stage. Release 1.1 gained 14 to 25 ps from
-global routing to sign-off, which would leave both levels about 10 to 20 ps short. The run was left to route
-until the session's stop, which ends it; its detailed routing was not read.
+global routing to sign-off, which would leave both levels about 10 to 20 ps short. The run was stopped at
+04:56 in the detailed routing of ``vxc``, which was not read.
+
+Seventh pass
+------------
+
+Commit ddef5d2 took the slot compare out of the commit cycle. The select stage already compares its row with
+every entry for each bank, and it now registers beside the open voxel the entry that will hold the chosen slot
+in the commit cycle: an entry of that slot that does not drain at the edge, or the entry that the open voxel's
+write of the same slot takes at that edge. The commit merged into that entry or took the lowest free one.
+``make unit-hasher`` (seed 1), whose monitor checks that every merge takes the entry of its slot and that no
+two valid entries hold one slot, and ``make bench`` pass with the same rates, and the CI sign-off groups passed
+on it (survivors 0, 4, 15 and 92).
+
+Placed in the working checkout, ``vxc_tall`` read -47.4 ps (TNS -651.7 ps) against -32.2 ps for ba6c1dd. The
+new register took the worst seven endpoints: its input waits for the bank decision (``select_slot_bank``),
+then selects among the per-entry slot matches and adds the open voxel's take, all in the select cycle, which
+is already the hasher's tightest. The change moved the compare from the commit cycle into the select cycle
+rather than removing it, so it was reverted (commit 22cbea2), and the RTL of the branch is again that of
+ba6c1dd. ``vxc`` was not placed.
 
 Sign-off groups of CI
 ---------------------
@@ -247,8 +265,7 @@ Open
 ----
 
 Setup is not closed on the release 1.2 RTL. At global routing of ba6c1dd both levels miss by about 33 ps, on the
-queue's take decision and, in ``vxc_tall``, on the union-find's chase into the parent array. The next change
-is to take the queue's slot compare out of the commit cycle: the select stage already compares its row with
-every entry for each bank (``bank_held``), so the matching entry of the chosen slot can be registered with the
-open voxel, corrected for the write and the drains of that edge. The hash select paths themselves stand between
--60 and +34 ps at placement from one synthesis to the next.
+queue's take decision and, in ``vxc_tall``, on the union-find's chase into the parent array. Moving the
+queue's slot compare into the select stage (ddef5d2, reverted) made the select cycle worse at placement. The
+queue's take path, the union-find path and the hash select paths, which stand between -60 and +34 ps at
+placement from one synthesis to the next, remain open.

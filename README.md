@@ -105,7 +105,8 @@ hasher's unit testbench 0.80 with random points and 0.80 with every point a new 
 - the queue's entry fields and the point buffer's keys sit behind a fourth clock gate, open only in the load
   phase.
 
-Rates on the RTL of commit ba6c1dd (`make bench` and `make unit-hasher`, seed 1; commit 37f08b5 gave the same figures):
+Rates on the RTL of commit ba6c1dd (`make bench` and `make unit-hasher`, seed 1; commit 37f08b5 gave the same
+figures):
 
 | Testbench and tile | Releases 1.0 and 1.1 | This RTL | Aim |
 |---|---|---|---|
@@ -131,7 +132,9 @@ repair stage's setup margin to 20 ps. Its clean-checkout run repaired both level
 then read -33.2 and -34.5 ps at global routing: the queue's take decision (the open voxel's slot compared with
 every entry, then 72 bits loaded per entry, in one cycle) and, in `vxc_tall`, the union-find's chase into the
 parent array's address. Release 1.1 gained 14 to 25 ps between global routing and sign-off, which would not
-be enough (runs/load_rate_place.rst).
+be enough (runs/load_rate_place.rst). Commit ddef5d2 registered the entry of the point's slot at the select
+stage, so that the commit merged without a compare. It passed the testbenches with the same rates, but placed
+`vxc_tall` at -47.4 ps on that register, worse than before, and was reverted; the RTL is that of ba6c1dd.
 
 Not run yet: a clean-checkout `make signoff` of both levels to the end, `--release` and the hand-off of
 `vxc_tall`. Release 1.2 is therefore not made, and releases 1.0 (commit 594aa8e) and 1.1 (commit df01ba2)
@@ -217,9 +220,10 @@ at +40.4 ps.
 
 Open:
 
-- **Release 1.2 setup.** The load-rate RTL (commit ba6c1dd) misses setup by about 33 ps at global routing on
+- **Release 1.2 setup.** The load-rate RTL of commit ba6c1dd misses setup by about 33 ps at global routing on
   both levels, on the write queue's take decision and, in `vxc_tall`, the union-find's chase into the parent
-  array (Release 1.2 above). The next change takes the queue's slot compare out of the commit cycle.
+  array (Release 1.2 above). Moving the queue's slot compare into the select stage (ddef5d2) was worse at
+  placement and was reverted.
 - **vxc_tall setup margin.** Release 1.1 closes setup at SS with +3.3 ps, on a hash bank's read into the
   scheduler's list registers through a decode and three placement buffers (runs/signoff_eighth.rst; the same
   path and slack in the ninth run); the SRAM's timing view on that path is typical only. The release 1.2 RTL
