@@ -35,6 +35,25 @@ if {$step eq "global"} {
   pin_access
   global_route -congestion_iterations 100 -congestion_report_file $stage_dir/vxc_congestion.rpt -verbose
 
+  # Setup and hold again, on global-route parasitics. The repair stage judges wires by placement estimates,
+  # which missed long nets by up to 55 ps: after a repair stage at +17.9/+20.4 ps, the global routes of the
+  # load-rate RTL (ba6c1dd) read -33.2/-34.5 ps (vxc/vxc_tall), on the queue's take decision and on the
+  # union-find's chase to the parent array. Repaired here, both read about +11 ps, with 21 and 26 buffers more
+  # (runs/load_rate_place.rst, eighth pass). Cells move, so their nets are routed again incrementally.
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  estimate_parasitics -global_routing
+  puts "\nglobal routes, before repair"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
+  repair_timing -hold -hold_margin 10 -max_utilization 70
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $stage_dir/vxc_congestion_repair.rpt
+  puts "\nglobal routes, after repair"
+
   # antennas
   repair_antennas -iterations 3
   check_placement -verbose

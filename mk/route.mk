@@ -110,11 +110,11 @@ signoff:
 	  done; \
 	  exit $$failed
 
-# Sign-off of vxc compares its figures with the record of release 1.0 in runs/signoff.csv (the record group
-# judges them within 2%), since the shared scripts have changed since that release; with --record the command
-# writes the figures without comparing them. vxc_tall writes its own rows. SIGNOFF_RECORD=--record on the command
-# line records vxc anew.
-SIGNOFF_RECORD_vxc ?=
+# With --record the command writes a level's figures into runs/signoff.csv (rows keyed by name) without comparing
+# them; without it the record group judges them within 2% of those rows. Release 1.2 changed the RTL of both
+# levels (the hasher's write queue), so both record; SIGNOFF_RECORD= on the command line compares instead, as a
+# rerun of an unchanged release does.
+SIGNOFF_RECORD_vxc ?= --record
 SIGNOFF_RECORD_vxc_tall ?= --record
 SIGNOFF_RECORD ?= $(SIGNOFF_RECORD_$(LEVEL))
 

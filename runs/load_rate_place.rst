@@ -234,6 +234,46 @@ is already the hasher's tightest. The change moved the compare from the commit c
 rather than removing it, so it was reverted (commit 22cbea2), and the RTL of the branch is again that of
 ba6c1dd. ``vxc`` was not placed.
 
+Eighth pass: repair on global-route parasitics
+----------------------------------------------
+
+The two worst paths of the ba6c1dd global routes both gained delay on wires that the repair stage had judged
+by placement estimates. In ``vxc`` the queue's take decision (``u_hasher.commit_bank[0]_reg`` to
+``u_hasher.queue_count[0][40]_reg``) spends 830 ps in 14 stages, with a 104.8 ps NAND2 at the end of the load
+fanout, and is launched on ``hasher_clk`` 53 ps after ``queue_clk`` captures it (late and early derates
+included; 7.6 ps given back by reconvergence). In ``vxc_tall`` the union-find's ``queue_popped_reg`` reaches the
+parent array's ``addr_in[10]`` through a 144.8 ps AND2x2 on a long wire, and the array's clock pin is reached
+55 ps before the launching register (31.3 ps given back). Both levels had read +17.9/+20.4 ps after repair.
+
+The flow had no repair after global routing. In a scratch session on each global-route database of the
+clean run of ba6c1dd (6 threads: openroad, ``estimate_parasitics -global_routing``, then ``repair_timing``
+for setup with a 10 ps margin and for hold with 10 ps between ``global_route -start_incremental`` and
+``-end_incremental``, with ``detailed_placement`` in between):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - before: setup / TNS / hold, ps
+     - after: setup / TNS / hold, ps
+     - buffers, resized cells, hold buffers
+     - time
+   * - vxc
+     - -33.2 / -771.8 / +3.8
+     - +11.8 / 0.0 / +10.0
+     - 21, 19 (15 threshold swaps), 88
+     - 82 s
+   * - vxc_tall
+     - -34.5 / -607.3 / -5.3
+     - +11.1 / 0.0 / +10.1
+     - 26, 39 (34 threshold swaps), 120
+     - 153 s
+
+The incremental global routes closed without overflow, and no slew or capacitance violator was listed
+afterwards. The step is now in flow/route.tcl, ahead of antenna repair. The clock-branch imbalances named above
+are left as they are: the repair absorbs them, and the branch balancing of flow/cts.tcl (one buffer a round,
+14 ps window) is unchanged.
+
 Sign-off groups of CI
 ---------------------
 
@@ -264,8 +304,8 @@ runs/mutant_survivors.rst.
 Open
 ----
 
-Setup is not closed on the release 1.2 RTL. At global routing of ba6c1dd both levels miss by about 33 ps, on the
-queue's take decision and, in ``vxc_tall``, on the union-find's chase into the parent array. Moving the
-queue's slot compare into the select stage (ddef5d2, reverted) made the select cycle worse at placement. The
-queue's take path, the union-find path and the hash select paths, which stand between -60 and +34 ps at
-placement from one synthesis to the next, remain open.
+At global routing of ba6c1dd, before the eighth pass, both levels missed by about 33 ps, on the queue's take
+decision and, in ``vxc_tall``, on the union-find's chase into the parent array. Moving the queue's slot compare
+into the select stage (ddef5d2, reverted) made the select cycle worse at placement. The repair on global-route
+parasitics (eighth pass) reads +11.8/+11.1 ps on those databases; setup after detailed routing, the ECO and
+sign-off is judged only by a full run of the flow with that step.
