@@ -201,6 +201,46 @@ proc size_up_slew_drivers {share} {
   return $sized
 }
 
+# Loads over the slew limit on a net whose driver has no larger drive move to a new buffer at their centroid.
+# In the tenth run, net2780 of vxc_tall, a load enable of 124 pins in a 19 x 13 um box, read 401 ps against
+# 320 ps at its far pins on the extracted wires of the functional session's route, behind a BUFx24 at the lowest
+# threshold; it had passed the placement and global-route estimates (runs/signoff_tenth.rst). Returns how many
+# nets were split.
+proc split_slow_loads {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set by_net {}
+  foreach row [slew_rows 1] {
+    set pin [get_pins [lindex $row 0]]
+    if {[get_property $pin direction] ne "input"} continue
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set split 0
+  dict for {net_name pins} $by_net {
+    set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      error "slew: net $net_name has [llength $driver] drivers"
+    }
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    if {[larger_drive [[$inst getMaster] getName]] ne ""} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $pins] / $micron}]
+    set y [expr {$sum_y / [llength $pins] / $micron}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_split -net_name eco_split
+    puts [format "slew: %d loads of %s (driver %s) moved to a BUFx12f at (%.2f, %.2f)" \
+      [llength $pins] $net_name [$inst getName] $x $y]
+    incr split
+  }
+  return $split
+}
+
 # the shift session leaves this file when it changed the database
 set shift_changed [file exists $eco_dir/vxc_eco_shift.changed]
 set slew_near [llength [slew_drivers $slew_share]]
@@ -220,6 +260,7 @@ proc repair_and_route {pass share hold_margin eco_dir} {
     puts "pass $pass, slew round $round: $sized drivers sized up"
     if {$sized == 0} break
   }
+  puts "pass $pass: [split_slow_loads] nets split"
   repair_design
   repair_timing -hold -hold_margin $hold_margin -max_utilization 70
   detailed_placement

@@ -193,7 +193,7 @@ module and the ORFS ASAP7 platform at `$FLOW_HOME`.
 | `make bench` | the ten top-level testbench runs |
 | `make unit` | the unit benches, the clock-gate bench (`make unit-clock-gates`) among them |
 | `make synth`, then `make floorplan`, `make place`, `make scan`, `make cts`, `make repair`, `make route`, `make eco`, `make final`, `make gds`, `make views`, each with `LEVEL=vxc` (the default) or `LEVEL=vxc_tall` | the shared synthesis into `build/vxc/synth/`, then the flow stages, each saving its database under `build/LEVEL/`; a stage is redone when the content of its scripts or of an earlier stage's inputs changes |
-| `make signoff` | both levels side by side: every stage to GDS, then the sign-off command (one level at a time; `vxc` compared with its record of release 1.0, `vxc_tall` with `--record`), its power and drop groups at TT, SS and FF, and the project's own checks; `build/LEVEL/signoff.log` holds each level's output |
+| `make signoff` | both levels side by side: every stage to GDS, then the sign-off command (one level at a time, each with `--record`, since release 1.2 changed the RTL of both; `SIGNOFF_RECORD=` compares with runs/signoff.csv instead), its power and drop groups at TT, SS and FF, and the project's own checks; `build/LEVEL/signoff.log` holds each level's output |
 | `make handoff` | the hand-off folder of each level, `build/handoff/LEVEL/`, from the database of `make signoff` (`LEVEL=...` for one) |
 | `make parent-trial` | the routed `vxc` layout on the kit's abstract of the parent array, with the two landing vias, judged by sign-off |
 | `make picture` | the layout picture of a level, `doc/LEVEL_layout.png` |
