@@ -412,8 +412,10 @@ testbench. The rows are numbered LR to keep them apart from the layout findings 
      - Each bank's entry is chosen from registers and its word driven on the data pins in every cycle. The
        issue reaches only the enables, write strobes and address selects. The reservation counts only the
        drains outside the candidate's pair.
-     - placed timing at SS of both levels with the bank data pins' worst path (runs/load_rate_place.rst);
-       sign-off ``timing`` in the clean-checkout ``make signoff``, not yet run
+     - placed timing at SS of both levels with the bank data pins' worst path, and the global routes of ba6c1dd
+       at -33.2/-34.5 ps before and +11.8/+11.1 ps after the repair on their parasitics (runs/load_rate_place.rst);
+       ``vxc_tall``'s final database at +23.9 ps in the tenth run (runs/signoff_tenth.rst); sign-off ``slack``
+       of both levels in a ``make signoff`` that begins with an empty build folder, not yet run
    * - LR4
      - M(K), N(Z), P(K) issue in consecutive cycles with K in the other pair. M merges into entry E while E
        drains its old word (head L) beside P's read. If P forwards from the drained copy, it links to L with
@@ -431,7 +433,9 @@ testbench. The rows are numbered LR to keep them apart from the layout findings 
      - No lookup register is added. The scheduler's row buffer loads on every walk read, so the bank outputs
        no longer reach its enable. The queue's entry fields sit behind a clock gate that is open only in the
        load phase.
-     - power in the window and drop at SS of both levels in the clean-checkout ``make signoff``, not yet run
+     - drop at SS of ``vxc_tall`` in the tenth run: 1.66% (VDD) and 1.59% (VSS), against 1.65% and 1.61% in
+       release 1.1 (runs/signoff_tenth.rst); power in the window of both levels and the drop of ``vxc`` in a
+       ``make signoff`` that begins with an empty build folder, not yet run
    * - LR6
      - The directed run checks the first-label latency of ``r2_pair`` against 311 cycles taken from the frozen
        RTL, which the specification does not state. A lookup cycle added by the path fix would fail it, and

@@ -19,23 +19,23 @@ vxc,setup_slack_ns,0.027814
 vxc,synth_cells,56174
 vxc,timed_endpoints,27990
 vxc,wire_length_um,331150
-vxc_tall,bench_cycles,61619
-vxc_tall,bench_lane_busy_pct,75.89
-vxc_tall,bench_load_rate_one_bank,0.502
-vxc_tall,bench_load_rate_random,0.7
+vxc_tall,bench_cycles,61713
+vxc_tall,bench_lane_busy_pct,75.77
+vxc_tall,bench_load_rate_one_bank,0.513
+vxc_tall,bench_load_rate_random,0.817
 vxc_tall,bench_load_rate_scatter,1
-vxc_tall,bench_power_from_ns,16222.2
-vxc_tall,bench_power_to_ns,43581
-vxc_tall,cell_area_um2,7989.9
+vxc_tall,bench_power_from_ns,15808.8
+vxc_tall,bench_power_to_ns,43209.4
+vxc_tall,cell_area_um2,8531.37
 vxc_tall,core_area_um2,41763.4
 vxc_tall,die_area_um2,43584.1
 vxc_tall,excepted_endpoints,344
 vxc_tall,exceptions,14
-vxc_tall,hold_slack_ns,0.008584
+vxc_tall,hold_slack_ns,0.004975
 vxc_tall,max_delays_ns,0.888
 vxc_tall,period_ns,0.888
-vxc_tall,power_mw,87.6696
-vxc_tall,setup_slack_ns,0.003339
-vxc_tall,synth_cells,56174
-vxc_tall,timed_endpoints,27990
-vxc_tall,wire_length_um,328030
+vxc_tall,power_mw,87.1551
+vxc_tall,setup_slack_ns,0.02385
+vxc_tall,synth_cells,59932
+vxc_tall,timed_endpoints,29692
+vxc_tall,wire_length_um,368350

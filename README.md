@@ -18,8 +18,8 @@ selects the level, and each level builds into `build/LEVEL/`.
 | `vxc` | 240.678 x 162.000 um | 53.0% | turned, changed abstract | release 1.0, signed off; signed off again at commit df01ba2 within the record of release 1.0; not ready for hand-off (parent array pin access) |
 | `vxc_tall` | 254.610 x 171.180 um | 47.3% (requirements: 53%) | standing in MX, kit's abstract | **release 1.1**, commit df01ba2: signed off, `--release` passed, handed off; the level that chip integration takes |
 
-The main branch now holds the RTL of release 1.2, reopened for the load rate alone, which no sign-off run has
-judged yet (Release 1.2 below). The status above is that of the release commits.
+The main branch now holds the RTL of release 1.2, reopened for the load rate alone, which is not signed off
+yet (Release 1.2 below). The status above is that of the release commits.
 
 ![routed layout](doc/vxc_layout.png)
 
@@ -125,80 +125,30 @@ synthesis, more than the 1,500 planned, mostly in the four drain selections of e
 starting utilization of `vxc` in its fixed outline rose from 53.0% to 54.3%, and that of `vxc_tall` from 47.3%
 to 48.4% (floorplan stage, runs/load_rate_place.rst).
 
-**Setup is not closed on this RTL.** A clean-checkout run of commit 37f08b5 was stopped at global routing with
--27.7 ps (`vxc`) and -14.5 ps (`vxc_tall`) there, on the forward compare and the queue's free-entry chain.
-Commit ba6c1dd moved the forward compares to the issue, chose the free entry from the valid bits and raised the
-repair stage's setup margin to 20 ps. Its clean-checkout run repaired both levels to +17.9 and +20.4 ps and
-then read -33.2 and -34.5 ps at global routing: the queue's take decision (the open voxel's slot compared with
-every entry, then 72 bits loaded per entry, in one cycle) and, in `vxc_tall`, the union-find's chase into the
-parent array's address. Release 1.1 gained 14 to 25 ps between global routing and sign-off, which would not
-be enough (runs/load_rate_place.rst). Commit ddef5d2 registered the entry of the point's slot at the select
-stage, so that the commit merged without a compare. It passed the testbenches with the same rates, but placed
-`vxc_tall` at -47.4 ps on that register, worse than before, and was reverted; the RTL is that of ba6c1dd.
+**Setup.** A clean-checkout run of commit 37f08b5 was stopped at global routing with -27.7 ps (`vxc`) and
+-14.5 ps (`vxc_tall`) there, on the forward compare and the queue's free-entry chain. Commit ba6c1dd moved the
+forward compares to the issue, chose the free entry from the valid bits and raised the repair stage's setup margin
+to 20 ps. Its clean-checkout run repaired both levels to +17.9 and +20.4 ps on placement estimates and then read
+-33.2 and -34.5 ps at global routing: the queue's take decision and, in `vxc_tall`, the union-find's chase into
+the parent array's address, each on wires that the estimates had judged short (runs/load_rate_place.rst).
+Commit ddef5d2 registered the entry of the point's slot at the select stage; it placed `vxc_tall` at -47.4 ps on
+that register and was reverted.
 
-Not run yet: a clean-checkout `make signoff` of both levels to the end, `--release` and the hand-off of
-`vxc_tall`. Release 1.2 is therefore not made, and releases 1.0 (commit 594aa8e) and 1.1 (commit df01ba2)
-stand.
+The flow now repairs setup and hold once more on the global routes' own parasitics (flow/route.tcl, commit
+b138a85). On the same global routes that step reads +11.8 ps (`vxc`) and +11.1 ps (`vxc_tall`), TNS 0, hold
++10.0 and +10.1 ps, for 21 and 26 buffers and 88 and 120 hold buffers. In the tenth sign-off run
+(runs/signoff_tenth.rst; stages up to the repaired tree restored from the ba6c1dd run) both levels then routed
+with 0 violations, and the `vxc_tall` ECO read setup +22.7 ps and hold +5.0 ps on its first new route's
+extraction, but left one 124-pin load enable at 401 ps against the 320 ps slew limit behind a BUFx24 that had no
+larger drive. The ECO now moves such a net's slow loads to a buffer of their own (flow/eco.tcl, commit 0daefa0).
+With that change the `vxc_tall` ECO ended after one pass with no pin over the slew limit (worst 253.4 ps against
+320 ps), and sign-off of its final database read setup +23.9 ps at SS (a hash bank's read into the select stage)
+and hold +5.0 ps at FF (the point input's skid register), and static drop at SS of 1.66% (VDD) and 1.59% (VSS):
+**SIGNOFF PASS**, 28 groups passed, on a run whose early stages were restored (runs/signoff_tenth.rst).
 
-## Targets
-
-`vxc`: the sixth sign-off run (release 1.0, commit 594aa8e) and its corner runs; the ninth run rebuilt `vxc` at
-commit df01ba2 and held each recorded figure within 2% of these (runs/signoff_ninth.rst). `vxc_tall`: the ninth
-sign-off run (release 1.1, commit df01ba2) and its corner runs, whose figures equal the eighth run's.
-
-| Item | Target | `vxc` (sixth run) | `vxc_tall` (ninth run) |
-|---|---|---|---|
-| Starting utilization | 53% | 53.0% | **47.3%, not met** (signoff/pending, `outline_vxc_tall`) |
-| Die area | `vxc` 38,990 um2; `vxc_tall` at most 45,600 um2 | 38,989.8 um2 | 43,584.1 um2 |
-| Setup and hold | closed in both modes, on both clocks | setup +27.8 ps (SS, `func`); hold +8.9 ps (FF, both modes) | setup +3.3 ps (SS, `func`); hold +8.6 ps (FF, both modes) |
-| Point input, label output, ring delays | 355 ps, 445 ps, 2.25 ns | met (sign-off `sdc` and `slack`); smallest port slack +29.7 ps setup (`pt_*`, SS), +11.4 ps hold (`pt_*`, FF) | met (sign-off `sdc` and `slack`); worst label output +56.7 ps (`lbl_tvalid`, SS) |
-| Core clock insertion delay | at most 350 ps, SRAMs included | 309.1 ps largest, 284.4 ps mean, SS (scripts/clock_insertion.tcl) | 332.4 ps largest, 301.0 ps mean; SRAM pins up to 311.6 ps |
-| SLVT share | at most 32% of instances | 1.3% (scripts/check_slvt.py) | 1.3% |
-| Static drop | 2.4% at the workload, 2.0% in the power window, every corner | SS: VDD 1.96%, VSS 1.89%; TT: 1.68%, 1.55%; FF: 1.54%, 1.33% (estimate: SRAM power from the specification) | SS: VDD 1.65%, VSS 1.61%; TT: 1.37%, 1.33%; FF: 1.23%, 1.16% (estimate) |
-| Power in the window | (sizes the grid) | 87.3 mW SS, 92.0 mW TT, 102.1 mW FF (estimate) | 87.7 mW SS, 92.5 mW TT, 102.9 mW FF (estimate) |
-| Lane occupancy, dense tile | at least 70% | 75.9% (`test=workload`) | 75.9% |
-| Load rate | one point per cycle | not met: top-level `test=load_rate` 0.70 (`random_01`), 1.0 (`load_scatter`), 0.50 (`load_one_bank`); unit testbench 0.80 (random points), 0.80 (distinct homes), 0.68 (random keys), 0.50 (one bank), 1.00 (runs) | the same RTL, the same figures; the release 1.2 RTL reaches the rates in Release 1.2 above, not yet signed off |
-| Mutants caught | at least 85% of all, 70% in control logic (sign-off's bars) | 27 of 30 (90%), 18 of 20 in control logic (90%) | the same |
-| Placed cells | about 50,000 | 54,384, fill and taps not counted | 54,662 |
-| Routing, DRC, LVS | clean | clean (0 router violations; DRC on the deck's 85 drawn windows of 425; LVS by tracing, the kit has no deck) | clean (0 router violations; DRC on 94 drawn windows of 468; LVS by tracing), all macros on the kit's abstracts |
-
-## Hand-off
-
-`make handoff`, after `make signoff`, writes `build/handoff/LEVEL/` for each level from its final database. None of
-it is committed.
-For release 1.0 it ran on the sixth run's database in the clean clone and wrote 45 files in 395 s
-(runs/release_1_0.rst lists them); `make handoff LEVEL=vxc_tall` on the final database of `vxc_tall`
-wrote the same 45 files in 363 s in the eighth run and in 448 s in the ninth, release 1.1 (runs/release_1_1.rst).
-
-| Folder | Content |
-|---|---|
-| `gds/`, `netlist/`, `lef/` | GDS, final netlist without and with supply pins, abstract with pins, obstructions and supply pins |
-| `lib/`, `spef/`, `sdc/` | Liberty and SPEF at SS and FF, the SDC of `func` and `shift` |
-| `pins/`, `bumps/`, `grid/`, `power/` | pins by edge and the outline, bump map with the array origin, the power grid as built, the workload it was sized on |
-| `timing/`, `ir/` | timing at SS and FF in both modes, static drop of VDD and VSS at TT, SS and FF with maps |
-| `MANIFEST.txt` | every file with its checksum, the step and log that made it, and the commit |
-
-doc/integration.rst is the chip team's reference: outline and pins by edge, clocks and resets, port budgets,
-the bump array and grid, scan, the estimates and the conditions on the parent array.
-
-## Use
-
-The project needs the `signoff` command installed on the machine, which is the project's sign-off; only SIGNOFF PASS
-is signed off. It also needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout's Python
-module and the ORFS ASAP7 platform at `$FLOW_HOME`.
-
-| Command | Does |
-|---|---|
-| `make ci` | the test command: the unit benches and `signoff run --only lock,design,bench,coverage,mutants` beside synthesis and the placement of both levels side by side, then on each level the flow's checks, `signoff run --early` on the placed database and the floorplan check, and on `vxc_tall` the check that its build read only the kit's abstract of the parent array |
-| `make bench` | the ten top-level testbench runs |
-| `make unit` | the unit benches, the clock-gate bench (`make unit-clock-gates`) among them |
-| `make synth`, then `make floorplan`, `make place`, `make scan`, `make cts`, `make repair`, `make route`, `make eco`, `make final`, `make gds`, `make views`, each with `LEVEL=vxc` (the default) or `LEVEL=vxc_tall` | the shared synthesis into `build/vxc/synth/`, then the flow stages, each saving its database under `build/LEVEL/`; a stage is redone when the content of its scripts or of an earlier stage's inputs changes |
-| `make signoff` | both levels side by side: every stage to GDS, then the sign-off command (one level at a time, each with `--record`, since release 1.2 changed the RTL of both; `SIGNOFF_RECORD=` compares with runs/signoff.csv instead), its power and drop groups at TT, SS and FF, and the project's own checks; `build/LEVEL/signoff.log` holds each level's output |
-| `make handoff` | the hand-off folder of each level, `build/handoff/LEVEL/`, from the database of `make signoff` (`LEVEL=...` for one) |
-| `make parent-trial` | the routed `vxc` layout on the kit's abstract of the parent array, with the two landing vias, judged by sign-off |
-| `make picture` | the layout picture of a level, `doc/LEVEL_layout.png` |
-| `make cases` | regenerates the testbench's case files from the reference model |
-| `make unit-queue-model` | the exhaustive search of the hasher's write-queue occupancy under its reservation rule (model/queue_occupancy.py), part of `make unit` |
+Not run yet: the ECO, final database and sign-off of `vxc` on this RTL; a `make signoff` of both levels that
+begins with an empty build folder, `--release` and the hand-off of `vxc_tall`. Release 1.2 is therefore not made,
+and releases 1.0 (commit 594aa8e) and 1.1 (commit df01ba2) stand.
 
 ## Closed and open
 
@@ -220,10 +170,9 @@ at +40.4 ps.
 
 Open:
 
-- **Release 1.2 setup.** The load-rate RTL of commit ba6c1dd misses setup by about 33 ps at global routing on
-  both levels, on the write queue's take decision and, in `vxc_tall`, the union-find's chase into the parent
-  array (Release 1.2 above). Moving the queue's slot compare into the select stage (ddef5d2) was worse at
-  placement and was reverted.
+- **Release 1.2 sign-off.** The load-rate RTL has no SIGNOFF PASS at `vxc` yet, and no run of it has begun
+  with an empty build folder (Release 1.2 above; runs/signoff_tenth.rst).
+  `vxc_tall` reached sign-off in the tenth run with setup +23.9 ps and hold +5.0 ps.
 - **vxc_tall setup margin.** Release 1.1 closes setup at SS with +3.3 ps, on a hash bank's read into the
   scheduler's list registers through a decode and three placement buffers (runs/signoff_eighth.rst; the same
   path and slack in the ninth run); the SRAM's timing view on that path is typical only. The release 1.2 RTL
