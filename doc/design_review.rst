@@ -393,9 +393,12 @@ testbench. The rows are numbered LR to keep them apart from the layout findings 
        The windows are unchanged, so labels and overflows are unchanged (doc/spec.rst, Voxels and hashing). The
        one-bank tile is rebuilt for the new home with 128 voxels.
      - ``make unit-hasher`` (seed 1): random points 0.995, distinct homes 0.994. ``random_01`` writes 451, 517,
-       502 and 559 points into banks 0 to 3 (model). ``test=load_rate`` gives 0.814 for ``random_01`` against
-       its allowed 0.817, and the goal ``bench_load_rate_random`` of both levels holds it to 0.776. The goals
-       are judged by the clean-checkout ``make signoff`` of the release, not yet run.
+       502 and 559 points into banks 0 to 3 (model). ``test=load_rate`` gives 0.817 for ``random_01`` against
+       its allowed 0.817, and the goal ``bench_load_rate_random`` of both levels holds it to 0.776. The
+       eleventh sign-off run, the clean-checkout ``make signoff`` of release 1.2, judged the goals of
+       ``vxc_tall``: ``bench_load_rate_random`` 0.817 (at least 0.776) and ``bench_load_rate_scatter`` 1.0 (at
+       least 0.95) passed (runs/signoff_eleventh.rst). The goals of ``vxc`` were not judged: its run stopped in
+       the ECO
    * - LR2
      - The random-key target counted later-step points, but each later step costs two cycles and a point needs
        about 1.4 on average, so the bound was below the target in 189 of 200 random tiles.
@@ -415,7 +418,9 @@ testbench. The rows are numbered LR to keep them apart from the layout findings 
      - placed timing at SS of both levels with the bank data pins' worst path, and the global routes of ba6c1dd
        at -33.2/-34.5 ps before and +11.8/+11.1 ps after the repair on their parasitics (runs/load_rate_place.rst);
        ``vxc_tall``'s final database at +23.9 ps in the tenth run (runs/signoff_tenth.rst); sign-off ``slack``
-       of both levels in a ``make signoff`` that begins with an empty build folder, not yet run
+       of ``vxc_tall`` in the eleventh run, which began with an empty build folder: passed, +23.9 ps at SS on a
+       hash bank's read into the select stage (runs/signoff_eleventh.rst). ``vxc`` in that run: +4.2 ps at its
+       ECO's first new route, no sign-off (open)
    * - LR4
      - M(K), N(Z), P(K) issue in consecutive cycles with K in the other pair. M merges into entry E while E
        drains its old word (head L) beside P's read. If P forwards from the drained copy, it links to L with
@@ -434,8 +439,10 @@ testbench. The rows are numbered LR to keep them apart from the layout findings 
        no longer reach its enable. The queue's entry fields sit behind a clock gate that is open only in the
        load phase.
      - drop at SS of ``vxc_tall`` in the tenth run: 1.66% (VDD) and 1.59% (VSS), against 1.65% and 1.61% in
-       release 1.1 (runs/signoff_tenth.rst); power in the window of both levels and the drop of ``vxc`` in a
-       ``make signoff`` that begins with an empty build folder, not yet run
+       release 1.1 (runs/signoff_tenth.rst); eleventh run, which began with an empty build folder: ``vxc_tall``
+       87.16 mW in the window at SS (release 1.1: 87.67 mW), drop 1.66% and 1.59%, the goal of 2.0% passed
+       (runs/signoff_eleventh.rst). The power and drop of ``vxc`` on this RTL are not measured: its run stopped
+       in the ECO (open)
    * - LR6
      - The directed run checks the first-label latency of ``r2_pair`` against 311 cycles taken from the frozen
        RTL, which the specification does not state. A lookup cycle added by the path fix would fail it, and

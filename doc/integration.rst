@@ -7,9 +7,11 @@ built flat in ASAP7 with 13 SRAM macros, runs its core at 888 ps on ``clk`` and 
 the ports and the registers are defined in the specification and the interface description. These notes give what
 chip integration needs beyond them.
 
-These notes describe release 1.0 (commit 594aa8e), the level ``vxc``, and then release 1.1 (commit df01ba2),
-the derivative ``vxc_tall`` (Derivative vxc_tall), which is the level that chip integration takes: its layout
-reaches every macro on the kit's abstract. Up to that section, the outline, pins, bumps, grid, constraints and
+These notes describe release 1.0 (commit 594aa8e), the level ``vxc``, and then releases 1.1 (commit df01ba2)
+and 1.2 (commit 1e4f296) of the derivative ``vxc_tall`` (Derivative vxc_tall), which is the level that chip
+integration takes: its layout reaches every macro on the kit's abstract. Release 1.2 changes the hasher's RTL
+for the load rate and nothing at the block's boundary: ports, pins, outline, bumps, grid and constraints are
+those of release 1.1. Up to that section, the outline, pins, bumps, grid, constraints and
 every timing, power and drop figure were read by ``make handoff`` from the final database of the sixth sign-off
 run, the clean-checkout ``make signoff`` that release 1.0 rests on (runs/signoff_sixth.rst,
 runs/release_1_0.rst); the derivative's figures come from the ninth sign-off run, which release 1.1 rests on (runs/signoff_ninth.rst,
@@ -685,6 +687,36 @@ starting utilization against 53%). Its figures, from that run, equal to the eigh
 The worst setup path at SS runs from hash bank 0's read data through a decode to the scheduler's list registers,
 with 3.3 ps to spare, the thinnest margin of either level (Known weaknesses).
 
+Release 1.2 is ``vxc_tall`` at commit 1e4f296 (runs/release_1_2.rst), and replaces release 1.1 for chip
+integration. The eleventh sign-off run (runs/signoff_eleventh.rst), ``make signoff`` in a fresh clone of that
+commit with an empty build folder, gave SIGNOFF PASS for ``vxc_tall``; ``signoff run --release`` passed on its
+final database, and ``make handoff`` built its folder from that database, with the same files as release 1.1.
+``vxc`` has no sign-off on the release 1.2 RTL. ``pt_tready`` now falls only when the hasher's eight-entry write
+queue can take no further slot write or a point needs a later probe step (doc/spec.rst, Load rate;
+doc/interface.rst); its protocol is unchanged. Its figures, from that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``vxc_tall``, eleventh run (release 1.2)
+   * - setup slack, SS, ``func`` and ``shift``
+     - +23.9 ps and +669.7 ps
+   * - hold slack, FF, both modes
+     - +5.0 ps
+   * - worst output, SS
+     - +70.6 ps (``pt_tready``, from the core reset's synchronizer)
+   * - clock insertion of ``clk``, SS
+     - 319.8 ps largest, 292.3 ps mean; the SRAM clock pins at most 295.8 ps, the parent array's 269.5 ps
+   * - static drop, VDD and VSS, TT / SS / FF
+     - 1.38% and 1.31% / 1.66% and 1.59% / 1.22% and 1.13%
+   * - power in the window, TT / SS / FF
+     - 91.8 / 87.2 / 101.9 mW (estimate)
+
+The worst setup path at SS runs from hash bank 2's read data into the hasher's select stage, with 23.9 ps to
+spare; the worst hold path at FF is the point input's skid register from ``pt_tdata``, with 5.0 ps, timed with the
+SDC's minimum input delay of 0 ps on the point inputs.
+
 Known weaknesses
 ----------------
 
@@ -697,8 +729,9 @@ Known weaknesses
   argued in full and, for three of them, proved on the unit (runs/mutant_survivors.rst).
 * The kit's fast-corner views of some XOR, XNOR and half-adder cells lack arcs that the slow views have
   (STA-1111), so paths through those arcs are not timed at FF.
-* ``vxc_tall`` closes setup at SS with 3.3 ps to spare, on a hash bank's read into the scheduler's list
-  registers, and the SRAM's timing view on that path is typical only with the SDC's 10% derate.
+* ``vxc_tall`` closes setup at SS with 23.9 ps to spare in release 1.2 (3.3 ps in release 1.1), on a hash bank's
+  read into the hasher's select stage, and the SRAM's timing view on that path is typical only with the SDC's 10%
+  derate. Its hold margin at FF is 5.0 ps, on the point input's skid register from ``pt_tdata``.
 * The largest drop of ``vxc`` is VDD at SS by the south edge, 1.96% against the power window's goal of 2.0%. The block
   has six VSS bumps against nine VDD, and its VSS bounce is largest along the west edge.
 * The abstract's obstructions stop 1.39 um short of the north edge (see Layers).

@@ -15,11 +15,11 @@ selects the level, and each level builds into `build/LEVEL/`.
 
 | Level | Die | Starting utilization | Parent array | Status |
 |---|---|---|---|---|
-| `vxc` | 240.678 x 162.000 um | 53.0% | turned, changed abstract | release 1.0, signed off; signed off again at commit df01ba2 within the record of release 1.0; not ready for hand-off (parent array pin access) |
-| `vxc_tall` | 254.610 x 171.180 um | 47.3% (requirements: 53%) | standing in MX, kit's abstract | **release 1.1**, commit df01ba2: signed off, `--release` passed, handed off; the level that chip integration takes |
+| `vxc` | 240.678 x 162.000 um | 53.0% (54.3% with the release 1.2 RTL) | turned, changed abstract | release 1.0, signed off; signed off again at commit df01ba2 within the record of release 1.0; no sign-off yet on the release 1.2 RTL; not ready for hand-off (parent array pin access) |
+| `vxc_tall` | 254.610 x 171.180 um | 48.4% (requirements: 53%) | standing in MX, kit's abstract | **release 1.2**, commit 1e4f296: signed off, `--release` passed, handed off; the level that chip integration takes (release 1.1: commit df01ba2) |
 
-The main branch now holds the RTL of release 1.2, reopened for the load rate alone, which is not signed off
-yet (Release 1.2 below). The status above is that of the release commits.
+Release 1.2 changes the RTL for the load rate alone and is made for `vxc_tall`; `vxc` has no sign-off on that
+RTL yet (Release 1.2 below). The status above is that of the release commits.
 
 ![routed layout](doc/vxc_layout.png)
 
@@ -28,13 +28,13 @@ with `PICTURE_ODB=build/vxc/final/vxc_final.odb`), fill left out: the four hash 
 parent array along the north edge, the eight point-store banks along the south edge with their channels, and the
 lanes (blue) in the middle.
 
-![vxc_tall, release 1.1](doc/vxc_tall_layout.png)
+![vxc_tall, release 1.2](doc/vxc_tall_layout.png)
 
-The second picture shows the final database of `vxc_tall` from the eighth sign-off run
-(runs/signoff_eighth.rst), fill left out, which the ninth run, release 1.1, rebuilt byte for byte
-(runs/signoff_ninth.rst); it is the seventh run's picture byte for byte too, since the bump array's
-move changed no cell's place: the parent array standing at the east side, the hash banks at the north-west, the point-store pairs
-along the south edge ending short of the array, and the union-find (red) along the array's pin edge.
+The second picture shows the final database of `vxc_tall` from the eleventh sign-off run, release 1.2
+(runs/signoff_eleventh.rst; `make picture LEVEL=vxc_tall PICTURE_ODB=build/vxc_tall/final/vxc_final.odb`), fill
+left out: the parent array standing at the east side, the hash banks at the north-west with the hasher (green)
+beside them and the scheduler (orange) to their east, the point-store pairs along the south edge ending short of
+the array, and the union-find (red) along the array's pin edge.
 
 ## Release 1.0
 
@@ -85,7 +85,7 @@ HOME and the locked limits in place (runs/signoff_ninth.rst, runs/release_1_1.rs
   mode that failed in the eighth run (`rst_n` to the core reset synchronizer's first stage, -4.1 ps) reads
   +40.4 ps with the three buffers that flow/reset_tree.tcl now puts in front of that stage at placement.
 
-## Release 1.2: the load rate, not yet signed off
+## Release 1.2: the load rate (`vxc_tall`)
 
 The RTL was reopened for the load rate, and for nothing else, because both levels missed the requirements' one
 point per cycle: the top-level testbench's `test=load_rate` measured 0.70 on the tile `random_01`, and the
@@ -146,9 +146,24 @@ With that change the `vxc_tall` ECO ended after one pass with no pin over the sl
 and hold +5.0 ps at FF (the point input's skid register), and static drop at SS of 1.66% (VDD) and 1.59% (VSS):
 **SIGNOFF PASS**, 28 groups passed, on a run whose early stages were restored (runs/signoff_tenth.rst).
 
-Not run yet: the ECO, final database and sign-off of `vxc` on this RTL; a `make signoff` of both levels that
-begins with an empty build folder, `--release` and the hand-off of `vxc_tall`. Release 1.2 is therefore not made,
-and releases 1.0 (commit 594aa8e) and 1.1 (commit df01ba2) stand.
+**Release 1.2 is commit 1e4f296, level `vxc_tall`** (runs/release_1_2.rst). `make signoff` in a fresh clone of
+that commit, with an empty build folder, an empty HOME and the locked limits beside it (the eleventh sign-off run,
+runs/signoff_eleventh.rst), rebuilt `vxc_tall` byte for byte as the tenth run had it, placed, routed and final
+databases alike, and gave **SIGNOFF PASS**, 28 groups passed: setup +23.9 ps at SS, hold +5.0 ps at FF, static
+drop at SS 1.66% (VDD) and 1.59% (VSS), power in the window 87.16 mW at SS, and the load-rate goals of the
+project met (`random_01` 0.817 against 0.776, `load_scatter` 1.0 against 0.95). The project's scan shift, reset,
+clock insertion, SLVT, floorplan and abstracts checks passed on the same database, and power and drop passed at
+TT, SS and FF. `signoff run signoff/vxc_tall.toml --release -j 8` on that database gave
+**SIGNOFF PASS**, 29 groups passed, nothing named open, `release` true, and `make handoff LEVEL=vxc_tall` built its
+folder, 45 files, from the signed-off database; the manifest names commit 1e4f296 and a clean tree.
+
+`vxc` has no sign-off on this RTL. In the same run its ECO's first pass read setup +4.2 ps, hold +8.4 ps and 49
+pins over the 320 ps slew limit (worst 350.5 ps) on its new route: load enables of about 124 pins, like the one
+that the tenth run found in `vxc_tall`, whose BUFx24 drivers the pass had sized up on the old wires and which
+then went over the limit on the new route, where the load split of the ECO no longer looks. Its second pass split
+two of them and routed every net again, and was stopped there so that release 1.2 could land within the session.
+Releases 1.0 (commit 594aa8e) and 1.1 (commit df01ba2) stand for `vxc`, and its drop at SS against the power
+window's 2.0% is not measured on this RTL.
 
 ## Closed and open
 
@@ -168,17 +183,20 @@ Closed in the ninth sign-off run: release 1.1. Both levels pass in one clean-che
 the shared changes, signs off within its record of release 1.0, with the reset synchronizer's `shift` hold path
 at +40.4 ps.
 
+Closed in the eleventh sign-off run: release 1.2 of `vxc_tall`. A clean-checkout run of commit 1e4f296 signed it
+off on the load-rate RTL, with the project's load-rate goals met, `--release` passed and its hand-off was built
+(runs/release_1_2.rst).
+
 Open:
 
-- **Release 1.2 sign-off.** The load-rate RTL has no SIGNOFF PASS at `vxc` yet, and no run of it has begun
-  with an empty build folder (Release 1.2 above; runs/signoff_tenth.rst).
-  `vxc_tall` reached sign-off in the tenth run with setup +23.9 ps and hold +5.0 ps.
-- **vxc_tall setup margin.** Release 1.1 closes setup at SS with +3.3 ps, on a hash bank's read into the
-  scheduler's list registers through a decode and three placement buffers (runs/signoff_eighth.rst; the same
-  path and slack in the ninth run); the SRAM's timing view on that path is typical only. The release 1.2 RTL
-  takes the read data off that enable; no routed run has measured it yet.
-- **vxc_tall outline.** 47.3% starting utilization against the requirements' 53% (signoff/pending,
-  `outline_vxc_tall`).
+- **`vxc` on the release 1.2 RTL.** No sign-off yet: its ECO left load enables of about 124 pins over the slew
+  limit behind BUFx24 drivers on the new route (Release 1.2 above; runs/signoff_eleventh.rst), and its drop at
+  SS against the power window's 2.0% (1.96% in release 1.0) is not measured on this RTL.
+- **Setup margin.** Release 1.2 closes setup of `vxc_tall` at SS with +23.9 ps, on a hash bank's read into the
+  select stage (release 1.1: +3.3 ps, into the scheduler's list registers, which the release 1.2 RTL took off the
+  read data); the SRAM's timing view on that path is typical only.
+- **vxc_tall outline.** 48.4% starting utilization with the release 1.2 RTL (47.3% in release 1.1) against the
+  requirements' 53% (signoff/pending, `outline_vxc_tall`).
 - **Parent array pin access (`vxc`).** The layout of `vxc` reaches the parent array's pins on M5 of a copy of its abstract, and
   sign-off judged it against that copy. The kit's macro has the pins on M4. Three ways to reach them break the
   macro's M4 obstruction or the M4 rules, and the array does not fit the fixed outline standing
