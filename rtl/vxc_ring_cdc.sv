@@ -77,10 +77,20 @@ module vxc_ring_cdc
     end
   end
 
-  // status handshake, core side
+  // status handshake, core side. A core reset drops the request, but the ring side may still hold the request
+  // from before the reset in its synchronizer, take the holding register and acknowledge it. The holding register
+  // is therefore not reset, and after the reset the core raises its first request only once STATUS_HOLDOFF more
+  // cycles have passed: by then, with the ring_clk period at most ten clk periods (doc/spec.rst, Resets), the ring
+  // side has taken its last word from before the reset and that acknowledge has reached the core, so the holding
+  // register changes only while the handshake is idle and no acknowledge from before the reset completes a new
+  // request.
+  localparam int STATUS_HOLDOFF = 31;
+
   logic status_request;
   logic status_acknowledge;
   logic status_acknowledge_core;
+  logic [4:0] status_holdoff;
+  logic status_load;
   status_t status_holding;
 
   vxc_sync u_status_acknowledge_sync (
@@ -89,15 +99,27 @@ module vxc_ring_cdc
     .sync_out(status_acknowledge_core)
   );
 
+  assign status_load = rst_n & (status_holdoff == 5'(STATUS_HOLDOFF)) & ~status_request & ~status_acknowledge_core;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_request <= 1'b0;
-      status_holding <= '0;
-    end else if (~status_request & ~status_acknowledge_core) begin
-      status_request <= 1'b1;
+      status_holdoff <= '0;
+    end else begin
+      if (status_holdoff != 5'(STATUS_HOLDOFF)) begin
+        status_holdoff <= status_holdoff + 5'd1;
+      end
+      if (status_load) begin
+        status_request <= 1'b1;
+      end else if (status_request & status_acknowledge_core) begin
+        status_request <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_load) begin
       status_holding <= core_status;
-    end else if (status_request & status_acknowledge_core) begin
-      status_request <= 1'b0;
     end
   end
 
