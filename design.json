@@ -43,7 +43,8 @@
       "+test=directed +seed=6",
       "+test=load_rate +seed=7",
       "+test=config +seed=8",
-      "+test=gaps +seed=9"
+      "+test=gaps +seed=9",
+      "+test=status_reset +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

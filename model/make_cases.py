@@ -373,6 +373,8 @@ def build_cases(lanes):
 
     cases["lane_sizes"] = lane_sizes_tile(lanes)
 
+    cases["status_pair"] = ([(100, 100, 100), (110, 100, 100)], Config(300, 9, 5))
+
     return cases
 
 

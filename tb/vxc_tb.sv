@@ -6,10 +6,11 @@ module vxc_tb;
   localparam int CASE_WORDS = 16 + 2 * MAX_POINTS;
   localparam int POINT_BASE = 16;
   localparam int LABEL_BASE = 16 + MAX_POINTS;
-  localparam real RING_PERIOD_NS = 5.0;
   localparam int RESET_CYCLES = 4;
   localparam int MAX_REPORTED = 12;
   localparam int WAIT_LIMIT = 300000;
+  localparam int STATUS_OFFSETS = 112;
+  localparam int STATUS_READS = 20;
 
   localparam logic [3:0] REG_RADIUS = 4'd0;
   localparam logic [3:0] REG_SHIFT = 4'd1;
@@ -91,6 +92,8 @@ module vxc_tb;
   string test_name = "workload";
   int seed = 1;
   real period_ns = 0.888;
+  real ring_period_ns = 5.0;
+  real ring_high_ns = 2.5;
   real ring_phase_ns = 1.7;
   int errors = 0;
   int label_ready_percent = 100;
@@ -674,10 +677,10 @@ module vxc_tb;
 
   task automatic ring_reset(int cycles, real fraction);
     @(posedge ring_clk);
-    #(fraction * RING_PERIOD_NS);
+    #(fraction * ring_period_ns);
     ring_rst_n = 1'b0;
     ring_resets++;
-    #(cycles * RING_PERIOD_NS);
+    #(cycles * ring_period_ns);
     ring_rst_n = 1'b1;
   endtask
 
@@ -689,7 +692,7 @@ module vxc_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     repeat (RESET_CYCLES + 2) @(posedge ring_clk);
-    #(random_fraction() * RING_PERIOD_NS);
+    #(random_fraction() * ring_period_ns);
     ring_rst_n = 1'b1;
     @(posedge clk);
     #(random_fraction() * period_ns);
@@ -1150,10 +1153,10 @@ module vxc_tb;
         end
         begin
           repeat (12) @(posedge ring_clk);
-          #(fractions[i] * RING_PERIOD_NS);
+          #(fractions[i] * ring_period_ns);
           ring_rst_n = 1'b0;
           ring_resets++;
-          #(RESET_CYCLES * RING_PERIOD_NS);
+          #(RESET_CYCLES * ring_period_ns);
           ring_hold = 1'b0;
           ring_rst_n = 1'b1;
           ring_request(1'b0, REG_RADIUS, 16'd0, value, answered, 1'b1);
@@ -1418,6 +1421,92 @@ module vxc_tb;
     label_ready_percent = 100;
   endtask
 
+  // applied copies read back to back while a minimum-length core reset starts at
+  // each clk cycle after the first read, over about three status rounds
+  task automatic test_status_reset();
+    tile_case tc = load_case("status_pair");
+    logic [15:0] configured [3];
+    logic [15:0] reset_value [3];
+    bit reset_seen [3];
+    bit accepted;
+    longint base;
+    int index;
+    int old_reads;
+    int reset_reads;
+    int bad_rounds = 0;
+    int errors_before;
+    logic [15:0] value;
+
+    configured = '{tc.config_word[15:0], {12'd0, tc.config_word[19:16]}, {4'd0, tc.config_word[31:20]}};
+    reset_value = '{RESET_CONFIG_WORD[15:0], {12'd0, RESET_CONFIG_WORD[19:16]},
+                    {4'd0, RESET_CONFIG_WORD[31:20]}};
+    ring_ready_percent = 100;
+    set_config(tc.config_word);
+
+    for (int offset = 0; offset < STATUS_OFFSETS; offset++) begin
+      run_tile(tc, 1, 0);
+      wait_idle_gap(100);
+      errors_before = errors;
+
+      // reads of registers 5, 6 and 7 in turn, with the reset in their middle
+      ring_responses.delete();
+      base = ring_accepted;
+      fork
+        begin
+          @(negedge ring_clk);
+          for (int n = 0; n < 3 * STATUS_READS; n++) begin
+            ring_send({1'b0, 1'b0, 6'd0, 4'(REG_APPLIED_RADIUS + n % 3), 4'd0, 16'd0}, accepted);
+          end
+          ring_in_valid = 1'b0;
+        end
+        begin
+          wait (ring_accepted > base);
+          repeat (offset) @(posedge clk);
+          core_reset(RESET_CYCLES, random_fraction());
+        end
+      join
+      for (int waited = 0; ring_expected.size() != 0; waited++) begin
+        @(negedge ring_clk);
+        if (waited > 400) begin
+          fatal($sformatf("%0d status reads never came out", ring_expected.size()));
+        end
+      end
+
+      // every read is the configuration or the reset value, and each register ends on the latter
+      old_reads = 0;
+      reset_reads = 0;
+      reset_seen = '{1'b0, 1'b0, 1'b0};
+      foreach (ring_responses[n]) begin
+        index = int'(ring_responses[n][23:20]) - int'(REG_APPLIED_RADIUS);
+        value = ring_responses[n][15:0];
+        if (n == 0 && value !== configured[0]) begin
+          fail($sformatf("offset %0d: the first read of register 5 returns %h before the reset can act",
+                         offset, value));
+        end else if (value === configured[index]) begin
+          old_reads++;
+        end else if (value === reset_value[index]) begin
+          reset_seen[index] = 1'b1;
+          reset_reads++;
+        end else begin
+          fail($sformatf("offset %0d: read %0d of register %0d returns %h, expected %h or %h", offset, n,
+                         index + 5, value, configured[index], reset_value[index]));
+        end
+      end
+      for (int i = 0; i < 3; i++) begin
+        if (!reset_seen[i]) begin
+          fail($sformatf("offset %0d: register %0d never shows its reset value %h after the core reset", offset,
+                         i + 5, reset_value[i]));
+        end
+      end
+      if (errors != errors_before) begin
+        bad_rounds++;
+      end
+      $display("%0.3f ns: core reset %0d cycles after the first read: %0d reads of the configuration and %0d of the reset values",
+               $realtime, offset, old_reads, reset_reads);
+    end
+    $display("%0.3f ns: %0d of %0d reset offsets failed", $realtime, bad_rounds, STATUS_OFFSETS);
+  endtask
+
   // about twice the simulated length of each run
   function automatic real watchdog_ns(string name);
     case (name)
@@ -1430,6 +1519,7 @@ module vxc_tb;
       "load_rate": return 250000.0;
       "config": return 150000.0;
       "gaps": return 500000.0;
+      "status_reset": return 160000.0;
       default: return 100000.0;
     endcase
   endfunction
@@ -1445,6 +1535,7 @@ module vxc_tb;
       "load_rate": test_load_rate();
       "config": test_config();
       "gaps": test_gaps();
+      "status_reset": test_status_reset();
       default: fatal($sformatf("unknown test %s", name));
     endcase
     expect_no_labels(200, name);
@@ -1457,16 +1548,24 @@ module vxc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
     void'($urandom(seed));
     ring_phase_ns = 0.1 + 4.8 * real'($urandom_range(1000)) / 1000.0;
-    $display("test %s, seed %0d, clk %0.3f ns, ring_clk %0.1f ns with phase %0.3f ns, LANES %0d",
-             test_name, seed, period_ns, RING_PERIOD_NS, ring_phase_ns, LANES);
+    $display("test %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns with phase %0.3f ns, LANES %0d",
+             test_name, seed, period_ns, ring_period_ns, ring_phase_ns, LANES);
 
     fork
       forever #(period_ns / 2.0) clk = ~clk;
       begin
+        // the high phase is rounded down to 1 ps, so an odd period such as 4.999 ns keeps its length
+        ring_high_ns = $floor(ring_period_ns * 500.0) / 1000.0;
         #(ring_phase_ns);
-        forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+        forever begin
+          ring_clk = 1'b1;
+          #(ring_high_ns);
+          ring_clk = 1'b0;
+          #(ring_period_ns - ring_high_ns);
+        end
       end
       begin
         #(watchdog_ns(test_name));
