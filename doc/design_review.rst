@@ -179,9 +179,14 @@ Findings on the specification
      - A core reset during the return of a handshake lets a new request meet the old acknowledge, so the core
        can capture an old radius with a new shift.
      - serious
-     - The synchronizer flops are not reset, and the core raises a request only when it sees the acknowledge
-       low, so no reset length is needed for the handshake.
-     - ``test=resets`` (resets in each cycle of the handshake); ``unit-ring``
+     - The synchronizer flops and the status holding register are not reset, and the core raises a request only
+       when it sees the acknowledge low. After a core reset the first status request waits 31 cycles, which
+       covers a request from before the reset for a ``ring_clk`` period of up to ten ``clk`` periods
+       (specification, Resets), so no reset length is needed for either handshake.
+     - ``test=resets`` (resets in each cycle of the configuration handshake); ``test=status_reset`` (reads of
+       the applied copies with a core reset at each of 112 cycles of the status rounds); ``unit-ring`` (a
+       monitor of the status holding register and of each capture, with core resets at every cycle of the
+       handshake, at 5 and 8 ns)
    * - S4
      - A younger point of another voxel overtakes a point that needs a second probe step and takes its slot,
        so labels depend on input gaps. Four-read points every cycle overrun the hasher.

@@ -239,9 +239,11 @@ Clocks and resets
      - 10 ns
      - the ring node and the ring side of the crossing, scan chain 8
 
-The two clocks are asynchronous, and every path between them is inside the block. Both clocks are propagated
-through the block's own trees. The largest insertion delay of ``clk`` is 309.1 ps at SS and
-213.0 ps at FF, SRAM clock pins included, against the specification's limit of 350 ps. The port budgets
+The two clocks are asynchronous, and every path between them is inside the block. Timing is signed off at the
+periods of the table. Slower clocks are allowed within the range of periods and of their ratio that the
+interface description gives (Ports). Both clocks are propagated through the block's own trees. The largest
+insertion delay of ``clk`` is 309.1 ps at SS and 213.0 ps at FF, SRAM clock pins included, against the
+specification's limit of 350 ps. The port budgets
 below are measured from the mean arrival of ``clk`` at the block's registers. The chip's tree must therefore
 deliver ``clk`` to the neighbors' registers at the latency of the block's ``clk`` pin plus that mean arrival. The
 timing models carry the block's insertion as the clock tree path of ``clk`` and ``ring_clk``.
@@ -268,8 +270,13 @@ and the synchronized reset must then reach every register, gated ones included. 
 two edges of its clock later. The specification's Resets section gives what a reset of one domain alone does to the
 other. While a domain is in reset its ports accept no transfer, because ``pt_tready``, ``lbl_tvalid``,
 ``ring_in_ready`` and ``ring_out_valid`` are held low. After every core reset the block clears its hash table for
-256 cycles of ``clk`` and holds ``pt_tready`` low until the clear is done. The configuration of a tile crosses from
-the ring by a handshake, so a tile starts only while ``ring_clk`` runs.
+256 cycles of ``clk`` and holds ``pt_tready`` low until the clear is done.
+
+``ring_clk`` may stop outside a core reset. A tile in progress then completes, because the core waits on the ring
+only for the configuration word that it fetches at the start of a tile, and the next tile starts once
+``ring_clk`` runs again. ``ring_clk`` must run from the assertion of ``rst_n`` until 31 cycles of ``clk`` after
+its release, because the first status request after a core reset relies on the ring side having answered a
+request from before the reset (specification, Resets).
 
 Port budgets, drivers and loads
 -------------------------------
@@ -721,8 +728,8 @@ Known weaknesses
 ----------------
 
 * The load rate falls to 0.50 point per cycle when every slot write of a tile falls in one hash bank, below the
-  requirement of one point per cycle. The specification guarantees one point every two cycles for any order of
-  voxels. This miss stands in the pending list of the sign-off configuration.
+  requirement of one point per cycle. For any tile the specification bounds the load at two cycles per point
+  and per later probe step (Load rate). This miss stands in the pending list of the sign-off configuration.
 * ``vxc`` connects to the parent array's pins only on the changed abstract described above; ``vxc_tall`` connects
   on the kit's abstract.
 * Five of the 51 mutants of the default draw survive the top-level testbench. Each changes no port, which is

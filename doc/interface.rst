@@ -19,7 +19,7 @@ interface, and outputs change only after that edge.
      - in
      - 1
      -
-     - core clock, 888 ps
+     - core clock, with a period of at least 888 ps
    * - ``rst_n``
      - in
      - 1
@@ -29,7 +29,8 @@ interface, and outputs change only after that edge.
      - in
      - 1
      -
-     - control ring clock, 5 ns, asynchronous to ``clk``
+     - control ring clock, asynchronous to ``clk``, with a period of at least 5 ns that is longer than four and
+       at most ten ``clk`` periods
    * - ``ring_rst_n``
      - in
      - 1
@@ -128,6 +129,9 @@ interface, and outputs change only after that edge.
      - ``clk`` (0 to 7), ``ring_clk`` (8)
      - scan chain outputs
 
+Timing is signed off at 888 ps and 5 ns. The bounds between the two clocks come from the crossings
+(specification, Resets).
+
 Both streams follow AXI4-Stream: a transfer completes at a rising edge where valid and ready are both high, and
 valid, once high, stays high with its data unchanged until the transfer completes.
 
@@ -219,9 +223,13 @@ Registers
      - 0x0002
      - 11:0 minimum cluster size applied to the current or last tile
 
-Writes to a read-only register or to an address above 7 change nothing; a read of an address above 7 returns 0.
-Registers 3 to 7 are copies of core state, refreshed by the status handshake (see the specification, Resets), so
-they can lag the core by up to about ten ring cycles and show reset values for that long after a ring reset.
+Writes to a read-only register or to an address above 7 change nothing, and a read of an address above 7 returns 0.
+Registers 3 to 7 are copies of one status word of the core, which the status handshake carries to the ring again
+and again (specification, Configuration). A read returns a value that the core held no earlier than eleven ring
+cycles before the read was accepted at ``ring_in``. After a reset the copies can be older. From the assertion of
+``rst_n`` until twelve ring cycles after its release, a read can return the last status word that the core sent
+before the reset. For eleven ring cycles after the release of ``ring_rst_n``, a read can return a reset value or
+the status word of the core's last request before the release.
 
 Ordering
 --------
@@ -246,8 +254,9 @@ free.
      - events are applied in order, one parent access per cycle; which root wins a link is free, and set
        membership and cluster IDs do not depend on it
    * - a ring write and the configuration request of a tile
-     - the tile gets the whole word from before the write or the whole word from after it, never a mix; a write
-       completed before the tile's first ``pt_tvalid`` is seen applies to that tile
+     - the tile gets the whole word from before the write or the whole word from after it, never a mix. A write
+       whose response is presented at ``ring_out`` before ``pt_tvalid`` is seen in idle (specification, Tile
+       processing) applies to that tile.
    * - a ring write during a tile
      - the tile keeps its applied configuration; the write applies from the next tile
    * - a ring read of ``STATUS``, ``OVERFLOW`` or ``APPLIED_*`` during a status refresh

@@ -45,15 +45,20 @@ A tile passes through the phases below. The current phase is readable in the sta
      - The scheduler walks the occupied slots and the lanes test point pairs. Matches are merged.
    * - label
      - 5
-     - Points are resolved in index order and labels are sent. The hash table is cleared for the next tile.
+     - Points are resolved in index order and labels are sent. The hash table is cleared for the next tile in
+       cycles 2 to 257 of the phase, because the scheduler starts the clear at the change from pair to label.
 
-After a core reset the block clears the table and then waits in idle. When ``pt_tvalid`` is seen high in idle,
-the block requests the configuration word from the ring. A word is legal when the voxel shift is at least 3 and
-the radius is at most two to the power of the shift. A legal word is applied to the tile, the configuration
-error bit is cleared and the load phase starts. An illegal word sets the configuration error bit, leaves the
-previous applied configuration in place and is requested again, for as long as it stays illegal, so a write of
-a legal configuration releases the waiting tile. Every ring write that completes before the first request of a
-tile therefore applies to that tile. ``pt_tready`` stays low in every phase but load.
+After a core reset the block clears the table and then waits in idle. ``pt_tvalid`` is seen at the first rising
+edge of ``clk`` at which it is high, counting from the edge at which the block enters idle. The block then
+requests the configuration word from the ring. A word is legal when the voxel shift is at least 3 and the radius
+is at most two to the power of the shift. A legal word is applied to the tile, the configuration error bit is
+cleared and the load phase starts. An illegal word sets the configuration error bit, leaves the previous applied
+configuration in place and is requested again, for as long as it stays illegal, so a write of a legal
+configuration releases the waiting tile. A ring write is complete when its response is presented at
+``ring_out``. The node writes the register as it moves the response into its output register, and the
+crossing's holding register follows at the next ring edge, before the request that ``pt_tvalid`` starts can reach
+the ring side. Every ring write completed before ``pt_tvalid`` is seen therefore applies to the tile.
+``pt_tready`` stays low in every phase but load.
 
 A tile ends with the point that carries ``pt_tlast``, or with its 2,048th point, which is then taken as the last.
 The point index is the arrival position in the tile, from 0. In the load phase ``pt_tready`` falls only when the
@@ -213,7 +218,9 @@ through ``event_hold`` otherwise.
 
 Lane occupancy is the required pair-test count of a tile over ``LANES`` times the cycles from the tile's last input
 handshake to its first label. The workload is the dense tile of 2,048 points, 16 in each of 128 voxels that form a
-solid 8 x 4 x 4 block, with the radius equal to the voxel edge. It needs 280,576 pair tests.
+solid 8 x 4 x 4 block, with a voxel shift of 8 and a radius of 256 mm, equal to the voxel edge. Each point lies
+at a uniformly random place in its voxel, and the points arrive in random order (``dense_tile`` in the reference
+model, seed 1). The tile needs 280,576 pair tests.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +245,7 @@ solid 8 x 4 x 4 block, with the radius equal to the voxel edge. It needs 280,576
      - 73.8%
 
 The ceilings come from the reference model (``python3 model/vxc_model.py``). With six lanes the testbench's
-workload run (``test=workload``) measures 75.9%, against the goal of at least 70%. The difference from the
+workload run (``test=workload``) measures 75.8%, against the goal of at least 70%. The difference from the
 ceiling comes from the union-find's stalls (``event_hold``) and the pipeline latency at pass changes; the two
 were not measured apart.
 
@@ -330,14 +337,26 @@ handed to the list commands in cycle 52, once its 13 lookups have resolved, and 
 tested and merged by cycle 71. The hasher's write queue does not lengthen the latency either, because the last
 slot write reaches its bank in cycle 5, well before the radius squared is ready.
 
-The same steps give a simple rule for a tile of at most 15 points that all lie in one voxel, in any hash row but
-the last, sent back to back with ``lbl_tready`` high. The radius squared ends the load phase in cycle 32 - n,
-the pair phase takes 256 + 3 + 13 + 4 = 276 cycles, the passes end under the slot walk, and the resolve takes
-5 cycles. The first label of such a tile of n points is therefore taken 313 - n cycles after its last point,
-plus one cycle for each step from point 0 to its root. Where a tile has more centers, the walk also waits for the
-lookup unit, which takes the next center only when the current one has been handed to the list commands, and
-for neighbor probes that need a second row. The latency of such tiles follows from the same steps but is not
-given by a closed rule. The directed run of the testbench checks the figure of ``r2_pair``.
+The same steps give a rule for a tile of at most 15 points that all lie in one voxel, sent back to back with
+``lbl_tready`` high. The radius squared ends the load phase in cycle 32 - n, the pair phase takes
+256 + 3 + 13 + 4 = 276 cycles, and the resolve takes 5 cycles. The first label of such a tile of n points is
+therefore taken 313 - n cycles after its last point, plus one cycle for each step from point 0 to its root. The
+number of steps is free, from 0 to k - 1 for a set of k points, because the winner of a link is free.
+
+The rule holds while the passes of the center end under the slot walk, which is quiet from cycle 305. A center in
+row r is handed to the list commands in cycle r + 52. Its p passes (n / ``LANES``, rounded up) read
+R = n + (n - ``LANES``) + ... + (n - (p - 1) ``LANES``) points of the center list at two cycles each, and each
+pass after the first adds four cycles. Without matching pairs the passes, with the point store, the lanes and the
+union-find behind them, are quiet from cycle r + 65 + 2R + 4(p - 1) on, so the rule holds for a center in row
+240 - 2R - 4(p - 1) or lower. That row is 236 for two points, and 178 for fifteen points with six lanes (196 with
+ten). For each row beyond it, the first label is one cycle later. Matching pairs add the union-find's finds and
+links to the end of the passes, and every cycle that they add lowers that row by one. With point 0 alone and the
+other fourteen of fifteen points in one cluster, for example, it is row 168 with six lanes.
+
+Where a tile has more centers, the walk also waits for the lookup unit, which takes the next center only when the
+current one has been handed to the list commands, and for neighbor probes that need a second row. The latency of
+such tiles follows from the same steps but is not given by a closed rule. The directed run of the testbench
+checks the figure of ``r2_pair``.
 
 Configuration
 -------------
@@ -367,8 +386,8 @@ handshake. The ring side answers from a holding register that follows the ring r
 idle and is frozen from the request until the acknowledge has fallen again, so a ring write during a handshake
 never tears the word. The core raises a request only when its synchronized acknowledge is low. The status, the
 hash-overflow count and the applied configuration cross back from the core to the ring by a second handshake of
-the same kind, which the core repeats continuously, so the ring copies are refreshed within about ten ring cycles
-of a change and again after a reset of either domain.
+the same kind, which the core repeats continuously, so the ring copies follow the core with the lag that the
+interface description gives (Registers).
 
 Resets
 ------
@@ -391,17 +410,38 @@ state. ``test_mode`` bypasses both synchronizers.
      - The tile in progress is dropped. The table is cleared (256 cycles), the applied configuration returns to
        its reset value, the error bit and the overflow count are cleared, and the block waits in idle. Labels not
        yet taken are lost.
-     - None. A configuration handshake in flight completes on the ring side when the request falls. The ring
-       copies of the status are refreshed once the core requests again.
+     - The ring registers are not affected. A configuration handshake in flight completes on the ring side when
+       the request falls. The ring copies of the status keep the last word that the core sent before the reset
+       until the core's first status request after the reset, which carries its reset values, is answered.
    * - ring
      - The ring registers return to their reset values. A frame in flight is lost.
      - The tile in progress keeps its applied configuration. A configuration request in flight is answered with
-       the reset values. The status copies are refreshed by the next status handshake.
+       the reset values, unless it was acknowledged in the ring cycle before the reset took hold, in which case
+       the core takes the word from before the reset. The core's status request is held with its word through
+       the reset and answered after the release, so until the core's next request is answered, the copies show
+       reset values or the word of the core's last request before the release.
 
 The minimum length of each reset is four cycles of its own clock: two for the synchronizer and two for the
-internal reset to act on every register, gated ones included. Neither handshake needs a longer reset, because
-the synchronizer flops of the handshakes are not reset and a side raises its request only when it sees the
-other side's acknowledge low.
+internal reset to act on every register, gated ones included. Neither handshake needs a longer reset. Their
+synchronizer flops and the status holding register are not reset, and a side raises its request only when it
+sees the other side's acknowledge low. After a core reset the ring side may still hold a status request from
+before the reset in its synchronizer, take the holding register and acknowledge it. The core therefore loads the
+holding register and raises its first status request only 31 cycles after its internal reset is released, by
+which time that capture and its acknowledge are over. The holding register then changes only while the handshake
+is idle, and no acknowledge from before the reset completes a new request.
+
+The holdoff covers a request from before the reset when ``ring_clk`` runs and its period is at most ten ``clk``
+periods. The internal reset drops the request at a ``clk`` edge c0. The ring side can take the old request up to
+its third edge after c0, and the acknowledge reaches the output of the core's synchronizer within three ``clk``
+periods after that. The internal reset is asserted for at least four edges and the holdoff then counts 31, so the
+core decides on the acknowledge that it samples 34 ``clk`` periods after c0. Three ring periods and three ``clk``
+periods must therefore be shorter than 34 ``clk`` periods, which holds up to a ``ring_clk`` period of 10.3 ``clk``
+periods.
+
+A ring reset can return the configuration holding register to its reset value at the ring edge after the
+acknowledge rose, and the core takes the word at the latest at the fourth ``clk`` edge after the acknowledge rises.
+The ``ring_clk`` period must therefore be longer than four ``clk`` periods, so that a word acknowledged just
+before the reset is taken whole. The interface description gives the resulting range of clock periods (Ports).
 
 Load rate
 ---------
@@ -447,8 +487,10 @@ Every later probe step costs two cycles, so a tile of ``n`` points that need ``L
 single-port bank, and the rate is bounded at 0.50. That case stays below one point per cycle and is listed in
 signoff/pending.
 
-A rate is the number of points over the cycles from the first to the last point accepted at ``pt_*``, with
-``pt_tvalid`` held high. The unit testbench tests/unit/hasher_tb.sv measures the rates below in its default run
+The load time of a tile is the number of cycles from its first to its last point accepted at ``pt_*``, both
+counted, with ``pt_tvalid`` held high, and its rate is the number of points over that time, so ``n`` points
+accepted at ``n`` consecutive edges give 1.00. Whatever the order of its voxels and banks, a tile loads in at most
+``2(n + L)`` cycles. The unit testbench tests/unit/hasher_tb.sv measures the rates below in its default run
 (``make unit-hasher``, seed 1).
 
 .. list-table::
