@@ -47,3 +47,4 @@ groute,0.0118,0.0,0.0100,0,,,load_rate_place.rst
 groute,0.0111,0.0,0.0101,0,,,load_rate_place.rst
 final,0.0239,0,0.0050,0,0,8531,signoff_tenth.rst
 final,0.0239,0,0.0050,0,0,8531,signoff_eleventh.rst
+final,0.0143,0,0.0094,0,0,8537,signoff_twelfth.rst

@@ -24,18 +24,18 @@ vxc_tall,bench_lane_busy_pct,75.77
 vxc_tall,bench_load_rate_one_bank,0.513
 vxc_tall,bench_load_rate_random,0.817
 vxc_tall,bench_load_rate_scatter,1
-vxc_tall,bench_power_from_ns,15808.8
-vxc_tall,bench_power_to_ns,43209.4
-vxc_tall,cell_area_um2,8531.37
+vxc_tall,bench_power_from_ns,15806.2
+vxc_tall,bench_power_to_ns,43206.8
+vxc_tall,cell_area_um2,8536.88
 vxc_tall,core_area_um2,41763.4
 vxc_tall,die_area_um2,43584.1
 vxc_tall,excepted_endpoints,344
 vxc_tall,exceptions,14
-vxc_tall,hold_slack_ns,0.004975
+vxc_tall,hold_slack_ns,0.009421
 vxc_tall,max_delays_ns,0.888
 vxc_tall,period_ns,0.888
-vxc_tall,power_mw,87.1551
-vxc_tall,setup_slack_ns,0.02385
-vxc_tall,synth_cells,59932
-vxc_tall,timed_endpoints,29692
-vxc_tall,wire_length_um,368350
+vxc_tall,power_mw,87.1553
+vxc_tall,setup_slack_ns,0.014305
+vxc_tall,synth_cells,59926
+vxc_tall,timed_endpoints,29712
+vxc_tall,wire_length_um,367628
