@@ -186,7 +186,9 @@ Findings on the specification
      - ``test=resets`` (resets in each cycle of the configuration handshake); ``test=status_reset`` (reads of
        the applied copies with a core reset at each of 112 cycles of the status rounds); ``unit-ring`` (a
        monitor of the status holding register and of each capture, with core resets at every cycle of the
-       handshake, at 5 and 8 ns)
+       handshake, at 5 and 8 ns); the twelfth sign-off run laid this RTL out anew and signed off ``vxc_tall``,
+       its ``crossings``, ``bench`` and ``gatesim`` groups and the project's reset simulation among the passes
+       (runs/signoff_twelfth.rst); ``vxc`` has no sign-off on it (open)
    * - S4
      - A younger point of another voxel overtakes a point that needs a second probe step and takes its slot,
        so labels depend on input gaps. Four-read points every cycle overrun the hasher.
@@ -425,7 +427,9 @@ testbench. The rows are numbered LR to keep them apart from the layout findings 
        ``vxc_tall``'s final database at +23.9 ps in the tenth run (runs/signoff_tenth.rst); sign-off ``slack``
        of ``vxc_tall`` in the eleventh run, which began with an empty build folder: passed, +23.9 ps at SS on a
        hash bank's read into the select stage (runs/signoff_eleventh.rst). ``vxc`` in that run: +4.2 ps at its
-       ECO's first new route, no sign-off (open)
+       ECO's first new route, no sign-off (open). Twelfth run, the status-crossing RTL laid out anew:
+       ``vxc_tall`` passed at +14.3 ps at SS, from a bank-select register of the queue through bank 0's drain
+       selection to its ``wd_in`` (runs/signoff_twelfth.rst)
    * - LR4
      - M(K), N(Z), P(K) issue in consecutive cycles with K in the other pair. M merges into entry E while E
        drains its old word (head L) beside P's read. If P forwards from the drained copy, it links to L with

@@ -7,15 +7,17 @@ built flat in ASAP7 with 13 SRAM macros, runs its core at 888 ps on ``clk`` and 
 the ports and the registers are defined in the specification and the interface description. These notes give what
 chip integration needs beyond them.
 
-These notes describe release 1.0 (commit 594aa8e), the level ``vxc``, and then releases 1.1 (commit df01ba2)
-and 1.2 (commit 1e4f296) of the derivative ``vxc_tall`` (Derivative vxc_tall), which is the level that chip
-integration takes: its layout reaches every macro on the kit's abstract. Release 1.2 changes the hasher's RTL
-for the load rate and nothing at the block's boundary: ports, pins, outline, bumps, grid and constraints are
-those of release 1.1. Up to that section, the outline, pins, bumps, grid, constraints and
-every timing, power and drop figure were read by ``make handoff`` from the final database of the sixth sign-off
-run, the clean-checkout ``make signoff`` that release 1.0 rests on (runs/signoff_sixth.rst,
-runs/release_1_0.rst); the derivative's figures come from the ninth sign-off run, which release 1.1 rests on (runs/signoff_ninth.rst,
-runs/release_1_1.rst), and equal the eighth run's (runs/signoff_eighth.rst).
+These notes describe release 1.0 (commit 594aa8e), the level ``vxc``, and then releases 1.1 (commit df01ba2), 1.2
+(commit 1e4f296) and 1.3 (commit caee60a) of the derivative ``vxc_tall`` (Derivative vxc_tall), which is the level
+that chip integration takes: its layout reaches every macro on the kit's abstract. Release 1.2 changes the hasher's
+RTL for the load rate, and release 1.3 the status handshake of the clock crossing, and neither changes the block's
+boundary: ports, pins, outline, bumps, grid and constraints are those of release 1.1. Release 1.3 adds the
+condition on ``ring_clk`` around a core reset (Clocks and resets). Up to Derivative vxc_tall, the outline, pins,
+bumps, grid, constraints and every timing, power and drop figure were read by ``make handoff`` from the final
+database of the sixth sign-off run, the clean-checkout ``make signoff`` that release 1.0 rests on
+(runs/signoff_sixth.rst, runs/release_1_0.rst); the derivative's figures come from the ninth sign-off run, which
+release 1.1 rests on (runs/signoff_ninth.rst, runs/release_1_1.rst), and equal the eighth run's
+(runs/signoff_eighth.rst).
 
 Hand-off views
 --------------
@@ -724,6 +726,37 @@ The worst setup path at SS runs from hash bank 2's read data into the hasher's s
 spare; the worst hold path at FF is the point input's skid register from ``pt_tdata``, with 5.0 ps, timed with the
 SDC's minimum input delay of 0 ps on the point inputs.
 
+Release 1.3 is ``vxc_tall`` at commit caee60a (runs/release_1_3.rst), and replaces release 1.2 for chip
+integration. It changes the status handshake of the crossing between ``clk`` and ``ring_clk`` alone: the status
+holding register is not reset, and after a core reset the first status request waits 31 cycles of ``clk``
+(doc/spec.rst, Resets). The change was laid out anew from synthesis. The twelfth sign-off run
+(runs/signoff_twelfth.rst), ``make signoff`` in a fresh clone of that commit with an empty build folder, gave
+SIGNOFF PASS for ``vxc_tall``; ``signoff run --release`` passed on its final database, and ``make handoff``
+built its folder from that database, with the same files as release 1.2. ``vxc`` has no sign-off on this RTL.
+Its figures, from that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``vxc_tall``, twelfth run (release 1.3)
+   * - setup slack, SS, ``func`` and ``shift``
+     - +14.3 ps and +674.6 ps
+   * - hold slack, FF, both modes
+     - +9.4 ps
+   * - worst output, SS
+     - +55.8 ps (``lbl_tvalid``, from the core reset's synchronizer)
+   * - clock insertion of ``clk``, SS
+     - 317.4 ps largest, 296.8 ps mean; the SRAM clock pins 270.2 to 291.1 ps
+   * - static drop, VDD and VSS, TT / SS / FF
+     - 1.38% and 1.31% / 1.66% and 1.59% / 1.21% and 1.12%
+   * - power in the window, TT / SS / FF
+     - 91.8 / 87.2 / 101.9 mW (estimate)
+
+The worst setup path at SS runs from a bank-select register of the hasher's write queue through bank 0's drain
+selection into hash bank 0's write data, with 14.3 ps to spare; the worst hold path at FF is a register of the
+point store's queue, with 9.4 ps.
+
 Known weaknesses
 ----------------
 
@@ -736,9 +769,14 @@ Known weaknesses
   argued in full and, for three of them, proved on the unit (runs/mutant_survivors.rst).
 * The kit's fast-corner views of some XOR, XNOR and half-adder cells lack arcs that the slow views have
   (STA-1111), so paths through those arcs are not timed at FF.
-* ``vxc_tall`` closes setup at SS with 23.9 ps to spare in release 1.2 (3.3 ps in release 1.1), on a hash bank's
-  read into the hasher's select stage, and the SRAM's timing view on that path is typical only with the SDC's 10%
-  derate. Its hold margin at FF is 5.0 ps, on the point input's skid register from ``pt_tdata``.
+* ``vxc_tall`` closes setup at SS with 14.3 ps to spare in release 1.3 (23.9 ps in release 1.2, 3.3 ps in
+  release 1.1), on the write queue's drain into hash bank 0's write data, and the SRAM's timing view on that path
+  is typical only with the SDC's 10% derate. Its hold margin at FF is 9.4 ps, on a register of the point
+  store's queue.
+* The status handshake of release 1.3 rests on the clocks around a core reset: ``ring_clk`` must run from the
+  assertion of ``rst_n`` until 31 cycles of ``clk`` after its release, with a period of more than four and at
+  most ten ``clk`` periods (Clocks and resets). Timing is signed off only at 888 ps and 5 ns. The project's
+  simulations of it are zero-delay.
 * The largest drop of ``vxc`` is VDD at SS by the south edge, 1.96% against the power window's goal of 2.0%. The block
   has six VSS bumps against nine VDD, and its VSS bounce is largest along the west edge.
 * The abstract's obstructions stop 1.39 um short of the north edge (see Layers).

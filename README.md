@@ -15,11 +15,12 @@ selects the level, and each level builds into `build/LEVEL/`.
 
 | Level | Die | Starting utilization | Parent array | Status |
 |---|---|---|---|---|
-| `vxc` | 240.678 x 162.000 um | 53.0% (54.3% with the release 1.2 RTL) | turned, changed abstract | release 1.0, signed off; signed off again at commit df01ba2 within the record of release 1.0; no sign-off yet on the release 1.2 RTL; not ready for hand-off (parent array pin access) |
-| `vxc_tall` | 254.610 x 171.180 um | 48.4% (requirements: 53%) | standing in MX, kit's abstract | **release 1.2**, commit 1e4f296: signed off, `--release` passed, handed off; the level that chip integration takes (release 1.1: commit df01ba2) |
+| `vxc` | 240.678 x 162.000 um | 53.0% (54.3% with the release 1.2 RTL) | turned, changed abstract | release 1.0, signed off; signed off again at commit df01ba2 within the record of release 1.0; no sign-off yet on the RTL of releases 1.2 and 1.3; not ready for hand-off (parent array pin access) |
+| `vxc_tall` | 254.610 x 171.180 um | 48.4% (requirements: 53%) | standing in MX, kit's abstract | **release 1.3**, commit caee60a: signed off, `--release` passed, handed off; the level that chip integration takes (release 1.2: commit 1e4f296; release 1.1: commit df01ba2) |
 
-Release 1.2 changes the RTL for the load rate alone and is made for `vxc_tall`; `vxc` has no sign-off on that
-RTL yet (Release 1.2 below). The status above is that of the release commits.
+Release 1.2 changes the RTL for the load rate alone, and release 1.3 the status handshake of the clock crossing
+alone; both are made for `vxc_tall`, and `vxc` has no sign-off on their RTL yet (Release 1.2 and Release 1.3
+below). The status above is that of the release commits.
 
 ![routed layout](doc/vxc_layout.png)
 
@@ -28,10 +29,10 @@ with `PICTURE_ODB=build/vxc/final/vxc_final.odb`), fill left out: the four hash 
 parent array along the north edge, the eight point-store banks along the south edge with their channels, and the
 lanes (blue) in the middle.
 
-![vxc_tall, release 1.2](doc/vxc_tall_layout.png)
+![vxc_tall, release 1.3](doc/vxc_tall_layout.png)
 
-The second picture shows the final database of `vxc_tall` from the eleventh sign-off run, release 1.2
-(runs/signoff_eleventh.rst; `make picture LEVEL=vxc_tall PICTURE_ODB=build/vxc_tall/final/vxc_final.odb`), fill
+The second picture shows the final database of `vxc_tall` from the twelfth sign-off run, release 1.3
+(runs/signoff_twelfth.rst; `make picture LEVEL=vxc_tall PICTURE_ODB=build/vxc_tall/final/vxc_final.odb`), fill
 left out: the parent array standing at the east side, the hash banks at the north-west with the hasher (green)
 beside them and the scheduler (orange) to their east, the point-store pairs along the south edge ending short of
 the array, and the union-find (red) along the array's pin edge.
@@ -165,6 +166,97 @@ two of them and routed every net again, and was stopped there so that release 1.
 Releases 1.0 (commit 594aa8e) and 1.1 (commit df01ba2) stand for `vxc`, and its drop at SS against the power
 window's 2.0% is not measured on this RTL.
 
+## Release 1.3: the status crossing (`vxc_tall`)
+
+The RTL was reopened for the status handshake of the crossing between `clk` and `ring_clk`, and for nothing
+else. A core reset during a status round cleared the holding register while the ring side still held the request
+from before the reset, so the ring copies of the status read zeros for a few ring cycles and the next round took
+that stale acknowledge as the answer to a new request. The change (rtl/vxc_ring_cdc.sv; doc/spec.rst, Resets):
+the status holding register is not reset and is loaded only when a request is raised, and after a core reset the
+first status request waits 31 `clk` cycles, which covers a request from before the reset when the `ring_clk`
+period is more than four and at most ten `clk` periods (doc/integration.rst, Clocks and resets). The
+configuration handshake and the ring reset behave as before. The top-level testbench's `test=status_reset` reads
+the applied copies with a core reset at each of 112 cycles of the status rounds, and `make unit-ring` monitors
+the holding register and each capture with core resets at every cycle of the handshake, at ring periods of 5
+and 8 ns; on the RTL before the change the first fails 28 of its 112 offsets and the second fails in every
+class it checks.
+
+**Release 1.3 is commit caee60a, level `vxc_tall`** (runs/release_1_3.rst). The change is laid out anew from
+synthesis; no ECO script or metal patch was written for it, so none is kept. `make signoff` in a fresh clone of
+that commit, with an empty build folder, an empty HOME and the locked limits beside it (the twelfth sign-off run,
+runs/signoff_twelfth.rst), gave **SIGNOFF PASS** for `vxc_tall`, 28 groups passed: setup +14.3 ps at SS (the
+write queue's drain into hash bank 0's write data), hold +9.4 ps at FF, static drop at SS 1.66% (VDD) and 1.59%
+(VSS), power in the window 87.16 mW at SS, and the load-rate goals met as in release 1.2. The project's scan
+shift, reset, clock insertion, SLVT, floorplan and abstracts checks passed on the same database, and power and
+drop passed at TT, SS and FF. `signoff run signoff/vxc_tall.toml --release -j 8` on that database gave
+**SIGNOFF PASS**, 29 groups passed, nothing named open, `release` true, and `make handoff LEVEL=vxc_tall` built its
+folder, 45 files, from the signed-off database; the manifest names commit caee60a and a clean tree. Ports,
+pins, outline, bumps, grid and constraints are those of release 1.2.
+
+`vxc` has no sign-off on this RTL either. In the same run it was held at its detailed route while `vxc_tall`
+routed, took its ECO and signed off, and the detailed route begun after that was ended for lack of memory beside
+the `--release` run of `vxc_tall`; its ECO's slew problem of release 1.2 (below) is not mended. Releases 1.0
+(commit 594aa8e) and 1.1 (commit df01ba2) stand for `vxc`.
+
+## Targets
+
+`vxc`: the sixth sign-off run (release 1.0, commit 594aa8e) and its corner runs; the ninth run rebuilt `vxc` at
+commit df01ba2 and held each recorded figure within 2% of these (runs/signoff_ninth.rst). `vxc` has no sign-off
+on the RTL of releases 1.2 and 1.3. `vxc_tall`: the twelfth sign-off run (release 1.3, commit caee60a) and its
+corner runs (runs/release_1_3.rst).
+
+| Item | Target | `vxc` (sixth run) | `vxc_tall` (twelfth run) |
+|---|---|---|---|
+| Starting utilization | 53% | 53.0% | **48.4%, not met** (signoff/pending, `outline_vxc_tall`) |
+| Die area | `vxc` 38,990 um2; `vxc_tall` at most 45,600 um2 | 38,989.8 um2 | 43,584.1 um2 |
+| Setup and hold | closed in both modes, on both clocks | setup +27.8 ps (SS, `func`); hold +8.9 ps (FF, both modes) | setup +14.3 ps (SS, `func`); hold +9.4 ps (FF, both modes) |
+| Point input, label output, ring delays | 355 ps, 445 ps, 2.25 ns | met (sign-off `sdc` and `slack`); smallest port slack +29.7 ps setup (`pt_*`, SS), +11.4 ps hold (`pt_*`, FF) | met (sign-off `sdc` and `slack`); worst output +55.8 ps (`lbl_tvalid`, SS, from the core reset's synchronizer); smallest input slack +85.4 ps setup (`lbl_tready`, SS), +10.7 ps hold (`ring_in_data`, FF) |
+| Core clock insertion delay | at most 350 ps, SRAMs included | 309.1 ps largest, 284.4 ps mean, SS (scripts/clock_insertion.tcl) | 317.4 ps largest, 296.8 ps mean; SRAM pins up to 291.1 ps |
+| SLVT share | at most 32% of instances | 1.3% (scripts/check_slvt.py) | 1.6% |
+| Static drop | 2.4% at the workload, 2.0% in the power window, every corner | SS: VDD 1.96%, VSS 1.89%; TT: 1.68%, 1.55%; FF: 1.54%, 1.33% (estimate: SRAM power from the specification) | SS: VDD 1.66%, VSS 1.59%; TT: 1.38%, 1.31%; FF: 1.21%, 1.12% (estimate) |
+| Power in the window | (sizes the grid) | 87.3 mW SS, 92.0 mW TT, 102.1 mW FF (estimate) | 87.2 mW SS, 91.8 mW TT, 101.9 mW FF (estimate) |
+| Lane occupancy, dense tile | at least 70% | 75.9% (`test=workload`) | 75.8% |
+| Load rate | one point per cycle | not met: top-level `test=load_rate` 0.70 (`random_01`), 1.0 (`load_scatter`), 0.50 (`load_one_bank`) | the project's goals met: 0.817 (`random_01`, goal 0.776), 1.0 (`load_scatter`, goal 0.95); 0.513 when every slot write lands in one bank (signoff/pending, `load_rate`) |
+| Mutants caught | at least 85% of all, 70% in control logic (sign-off's bars) | 27 of 30 (90%), 18 of 20 in control logic (90%) | 27 of 30 (1 proved equivalent), 19 of 20 in control logic |
+| Placed cells | about 50,000 | 54,384, fill and taps not counted | 58,594 |
+| Routing, DRC, LVS | clean | clean (0 router violations; DRC on the deck's 85 drawn windows of 425; LVS by tracing, the kit has no deck) | clean (0 router violations; DRC on the deck's 94 drawn windows; LVS by tracing), all macros on the kit's abstracts |
+
+## Hand-off
+
+`make handoff`, after `make signoff`, writes `build/handoff/LEVEL/` for each level from its final database. None of
+it is committed. For release 1.3, `make handoff LEVEL=vxc_tall` wrote 45 files in 304 s from the final database
+of the twelfth run (runs/release_1_3.rst lists them).
+
+| Folder | Content |
+|---|---|
+| `gds/`, `netlist/`, `lef/` | GDS, final netlist without and with supply pins, abstract with pins, obstructions and supply pins |
+| `lib/`, `spef/`, `sdc/` | Liberty and SPEF at SS and FF, the SDC of `func` and `shift` |
+| `pins/`, `bumps/`, `grid/`, `power/` | pins by edge and the outline, bump map with the array origin, the power grid as built, the workload it was sized on |
+| `timing/`, `ir/` | timing at SS and FF in both modes, static drop of VDD and VSS at TT, SS and FF with maps |
+| `MANIFEST.txt` | every file with its checksum, the step and log that made it, and the commit |
+
+doc/integration.rst is the chip team's reference: outline and pins by edge, clocks and resets, port budgets,
+the bump array and grid, scan, the estimates and the conditions on the parent array.
+
+## Use
+
+The project needs the `signoff` command installed on the machine, which is the project's sign-off; only SIGNOFF PASS
+is signed off. It also needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout's Python
+module and the ORFS ASAP7 platform at `$FLOW_HOME`.
+
+| Command | Does |
+|---|---|
+| `make ci` | the test command: the unit benches and `signoff run --only lock,design,bench,coverage,mutants` beside synthesis and the placement of both levels side by side, then on each level the flow's checks, `signoff run --early` on the placed database and the floorplan check, and on `vxc_tall` the check that its build read only the kit's abstract of the parent array |
+| `make bench` | the top-level testbench runs that design.json lists |
+| `make unit` | the unit benches, the clock-gate bench (`make unit-clock-gates`) among them |
+| `make synth`, then `make floorplan`, `make place`, `make scan`, `make cts`, `make repair`, `make route`, `make eco`, `make final`, `make gds`, `make views`, each with `LEVEL=vxc` (the default) or `LEVEL=vxc_tall` | the shared synthesis into `build/vxc/synth/`, then the flow stages, each saving its database under `build/LEVEL/`; a stage is redone when the content of its scripts or of an earlier stage's inputs changes |
+| `make signoff` | both levels side by side: every stage to GDS, then the sign-off command (one level at a time, each with `--record`; `SIGNOFF_RECORD=` compares with runs/signoff.csv instead), its power and drop groups at TT, SS and FF, and the project's own checks; `build/LEVEL/signoff.log` holds each level's output |
+| `make handoff` | the hand-off folder of each level, `build/handoff/LEVEL/`, from the database of `make signoff` (`LEVEL=...` for one) |
+| `make parent-trial` | the routed `vxc` layout on the kit's abstract of the parent array, with the two landing vias, judged by sign-off |
+| `make picture` | the layout picture of a level, `doc/LEVEL_layout.png` |
+| `make cases` | regenerates the testbench's case files from the reference model |
+| `make unit-queue-model` | the exhaustive search of the hasher's write-queue occupancy under its reservation rule (model/queue_occupancy.py), part of `make unit` |
+
 ## Closed and open
 
 Closed for release 1.0: the outline is fixed at the RTL-freeze figures and judged against the locked limits; the
@@ -187,43 +279,61 @@ Closed in the eleventh sign-off run: release 1.2 of `vxc_tall`. A clean-checkout
 off on the load-rate RTL, with the project's load-rate goals met, `--release` passed and its hand-off was built
 (runs/release_1_2.rst).
 
+Closed in the twelfth sign-off run: release 1.3 of `vxc_tall`. A clean-checkout run of commit caee60a laid out
+the mended status crossing anew and signed it off, `--release` passed and its hand-off was built
+(runs/release_1_3.rst).
+
 Open:
 
-- **`vxc` on the release 1.2 RTL.** No sign-off yet: its ECO left load enables of about 124 pins over the slew
-  limit behind BUFx24 drivers on the new route (Release 1.2 above; runs/signoff_eleventh.rst), and its drop at
-  SS against the power window's 2.0% (1.96% in release 1.0) is not measured on this RTL.
-- **Setup margin.** Release 1.2 closes setup of `vxc_tall` at SS with +23.9 ps, on a hash bank's read into the
-  select stage (release 1.1: +3.3 ps, into the scheduler's list registers, which the release 1.2 RTL took off the
-  read data); the SRAM's timing view on that path is typical only.
-- **vxc_tall outline.** 48.4% starting utilization with the release 1.2 RTL (47.3% in release 1.1) against the
-  requirements' 53% (signoff/pending, `outline_vxc_tall`).
-- **Parent array pin access (`vxc`).** The layout of `vxc` reaches the parent array's pins on M5 of a copy of its abstract, and
-  sign-off judged it against that copy. The kit's macro has the pins on M4. Three ways to reach them break the
-  macro's M4 obstruction or the M4 rules, and the array does not fit the fixed outline standing
+- **`vxc` on the RTL of releases 1.2 and 1.3.** No sign-off yet. In the eleventh run its ECO left load enables of
+  about 124 pins over the slew limit behind BUFx24 drivers on the new route (Release 1.2 above;
+  runs/signoff_eleventh.rst); in the twelfth run its detailed route was ended for lack of memory beside the release
+  run. A fanout limit of 40 at the placement stage, tried on its placement, read -188.8 ps against -34.0 ps on
+  placement estimates and is not in the flow; a load split in the ECO at 70% of the slew limit is not tried
+  (runs/signoff_twelfth.rst). Its drop at SS against the power window's 2.0% (1.96% in release 1.0) is not measured
+  on this RTL.
+- **Setup margin.** Release 1.3 closes setup of `vxc_tall` at SS with +14.3 ps, on the write queue's drain into
+  hash bank 0's write data (release 1.2: +23.9 ps, a hash bank's read into the select stage; release 1.1: +3.3 ps);
+  the SRAM's timing view on that path is typical only.
+- **Status crossing.** The mend of release 1.3 rests on the clocks: `ring_clk` must run from the assertion of
+  `rst_n` until 31 `clk` cycles after its release, with a period of more than four and at most ten `clk` periods,
+  and timing is signed off only at 888 ps and 5 ns. `test=status_reset` with `+ring_period_ns` found no failing
+  offset at ring periods of 5 to 16 ns, and from 17 ns it ends at its watchdog before its offsets are done
+  (runs/signoff_twelfth.rst). After a core reset the ring copies keep the word from before the reset until the
+  first request after the holdoff is answered, up to twelve ring cycles after the release, as the interface
+  description states. The simulations are zero-delay, so a word torn by a capture inside the path delay of a load
+  cannot show in them; the unit monitor checks instead that the holding register does not change while a request is
+  pending. The top-level test sees a stale acknowledge only when it brings a wrong value to the copies.
+- **vxc_tall outline.** 48.4% starting utilization with the RTL of releases 1.2 and 1.3 (47.3% in release 1.1)
+  against the requirements' 53% (signoff/pending, `outline_vxc_tall`).
+- **Parent array pin access (`vxc`).** The layout of `vxc` reaches the parent array's pins on M5 of a copy of its
+  abstract, and sign-off judged it against that copy. The kit's macro has the pins on M4. Three ways to reach them
+  break the macro's M4 obstruction or the M4 rules, and the array does not fit the fixed outline standing
   (runs/parent_access_trial.rst). **The block is not ready for hand-off on that account.** doc/integration.rst
-  (Parent array pin access) gives the condition on the memory under which V4 vias onto its pins connect the
-  layout. `vxc_tall` stands the array on the kit's abstract instead.
-- **Load rate (both levels).** Releases 1.0 and 1.1 miss one point per cycle (Targets). The release 1.2 RTL
-  reaches the rates that its probe steps allow, and stays at 0.50 point per cycle when every slot write of a
-  tile lands in one hash bank, because each point then reads and writes that single-port bank; that case alone
-  stays in signoff/pending.
+  (Parent array pin access) gives the condition on the memory under which V4 vias onto its pins connect the layout.
+  `vxc_tall` stands the array on the kit's abstract instead.
+- **Load rate (both levels).** Releases 1.0 and 1.1 miss one point per cycle (Targets). The release 1.2 RTL reaches
+  the rates that its probe steps allow, and stays at 0.50 point per cycle when every slot write of a tile lands in
+  one hash bank, because each point then reads and writes that single-port bank; that case alone stays in
+  signoff/pending.
 - Five of the 51 drawn mutants survive the top-level testbench. Each changes no port, argued in full and, for
   three, proved on the unit (runs/mutant_survivors.rst). Mutant 14 is caught by `make unit-clock-gates`, which
   sign-off does not count. In releases 1.0 and 1.1, entry 3 of the hasher's write queue is never written; in the
   release 1.2 RTL all eight entries are (`make unit-hasher` checks it). The CI sign-off groups on the release 1.2
-  RTL (commit ba6c1dd) catch 28 of the 30 mutants drawn from all logic and 19 of the 20 drawn from control
-  logic. The survivors, 4 and 15 and, in control logic, 92, are ones argued before (runs/load_rate_place.rst).
-- CI takes 25 to 36 minutes with both levels (the landing CI of commit df01ba2 passed in 1,513 s, that of
-  92d7570 in 2,042 s, that of b9998ae in 2,163 s), over the requirements' aim of 20; synthesis and timing-driven global placement take most
-  of it.
-- The kit's fast-corner views of some XOR, XNOR and half-adder cells lack arcs that the slow views have
-  (STA-1111). The SRAM timing views are typical only and their power is the specification's estimate, so paths
-  through the SRAMs and every power and drop figure are estimates. The SS and FF parasitics come from the kit's
-  single RC model.
+  RTL (commit ba6c1dd) catch 28 of the 30 mutants drawn from all logic and 19 of the 20 drawn from control logic.
+  The survivors, 4 and 15 and, in control logic, 92, are ones argued before (runs/load_rate_place.rst).
+- CI takes 25 to 36 minutes with both levels (the landing CI of commit df01ba2 passed in 1,513 s, that of 92d7570
+  in 2,042 s, that of b9998ae in 2,163 s; `.ci/run` in a fresh clone of caee60a passed in 1,676 s,
+  runs/signoff_twelfth.rst), over the requirements' aim of 20; synthesis and timing-driven global placement take
+  most of it.
+- The kit's fast-corner views of some XOR, XNOR and half-adder cells lack arcs that the slow views have (STA-1111).
+  The SRAM timing views are typical only and their power is the specification's estimate, so paths through the
+  SRAMs and every power and drop figure are estimates. The SS and FF parasitics come from the kit's single RC
+  model.
 - VDD's drop of `vxc` at SS is close to the power window's goal (1.96% against 2.0% in the sixth run).
-- The release was signed off on the changed abstract of the parent array. `make parent-trial` on the same
-  database, on the kit's abstract with either landing via, passes `macros`, `lvs` and `drc` and fails `routing`
-  (178 or 267 M4 shorts into the macro's obstruction, and other M4 rules; runs/release_1_0.rst).
+- The release was signed off on the changed abstract of the parent array. `make parent-trial` on the same database,
+  on the kit's abstract with either landing via, passes `macros`, `lvs` and `drc` and fails `routing` (178 or 267
+  M4 shorts into the macro's obstruction, and other M4 rules; runs/release_1_0.rst).
 
 ## Documents
 
