@@ -10,6 +10,14 @@ twelfth sign-off run (runs/signoff_twelfth.rst): ``make signoff`` in a fresh clo
 build folder, an empty HOME and the locked limits beside the clone, started at 02:46. Every figure below comes
 from that clone's build folder. The commits after caee60a change documents and run records only.
 
+In the RTL of release 1.2 a core reset during a status round cleared the status holding register while the ring
+side's synchronizer still held the request from before the reset, so the ring copies of the status read zeros
+for up to five ring cycles, and the ring side's acknowledge of that old request could complete the core's first
+new request, after which the handshake ran one request out of step. On that RTL the top-level
+``test=status_reset`` failed 28 of its 112 reset offsets, and the monitor of ``make unit-ring`` failed in every
+class that it checks (the holding register's stability, the capture's credit, a stale acknowledge, the counts
+and a late sample); on the RTL of release 1.3 both pass (commit 26022ed, which added them).
+
 The mend was laid out anew from synthesis; no ECO script or metal patch was written for it. Ports, pins,
 outline, bumps, grid and constraints are those of release 1.2. Chip integration gains one condition:
 ``ring_clk`` must run from the assertion of ``rst_n`` until 31 cycles of ``clk`` after its release, with a

@@ -168,18 +168,15 @@ window's 2.0% is not measured on this RTL.
 
 ## Release 1.3: the status crossing (`vxc_tall`)
 
-The RTL was reopened for the status handshake of the crossing between `clk` and `ring_clk`, and for nothing
-else. A core reset during a status round cleared the holding register while the ring side still held the request
-from before the reset, so the ring copies of the status read zeros for a few ring cycles and the next round took
-that stale acknowledge as the answer to a new request. The change (rtl/vxc_ring_cdc.sv; doc/spec.rst, Resets):
-the status holding register is not reset and is loaded only when a request is raised, and after a core reset the
-first status request waits 31 `clk` cycles, which covers a request from before the reset when the `ring_clk`
-period is more than four and at most ten `clk` periods (doc/integration.rst, Clocks and resets). The
-configuration handshake and the ring reset behave as before. The top-level testbench's `test=status_reset` reads
-the applied copies with a core reset at each of 112 cycles of the status rounds, and `make unit-ring` monitors
-the holding register and each capture with core resets at every cycle of the handshake, at ring periods of 5
-and 8 ns; on the RTL before the change the first fails 28 of its 112 offsets and the second fails in every
-class it checks.
+Release 1.3 changes the status handshake of the crossing between `clk` and `ring_clk`, and nothing else
+(rtl/vxc_ring_cdc.sv; doc/spec.rst, Resets): the status holding register is not reset and is loaded only when a
+request is raised, and after a core reset the first status request waits 31 `clk` cycles, which covers a request
+from before the reset when the `ring_clk` period is more than four and at most ten `clk` periods
+(doc/integration.rst, Clocks and resets). The configuration handshake and the ring reset behave as in release
+1.2. The top-level testbench's `test=status_reset` reads the applied copies with a core reset at each of 112
+cycles of the status rounds, and `make unit-ring` monitors the holding register and each capture with core
+resets at every cycle of the handshake, at ring periods of 5 and 8 ns. runs/release_1_3.rst records what the
+RTL of release 1.2 did there and how both tests failed on it.
 
 **Release 1.3 is commit caee60a, level `vxc_tall`** (runs/release_1_3.rst). The change is laid out anew from
 synthesis; no ECO script or metal patch was written for it, so none is kept. `make signoff` in a fresh clone of
