@@ -188,7 +188,7 @@ Findings on the specification
        monitor of the status holding register and of each capture, with core resets at every cycle of the
        handshake, at 5 and 8 ns); the twelfth sign-off run laid this RTL out anew and signed off ``vxc_tall``,
        its ``crossings``, ``bench`` and ``gatesim`` groups and the project's reset simulation among the passes
-       (runs/signoff_twelfth.rst); ``vxc`` has no sign-off on it (open)
+       (runs/signoff_twelfth.rst); ``vxc`` signed off on it in the same run
    * - S4
      - A younger point of another voxel overtakes a point that needs a second probe step and takes its slot,
        so labels depend on input gaps. Four-read points every cycle overrun the hasher.

@@ -732,7 +732,8 @@ holding register is not reset, and after a core reset the first status request w
 (doc/spec.rst, Resets). The change was laid out anew from synthesis. The twelfth sign-off run
 (runs/signoff_twelfth.rst), ``make signoff`` in a fresh clone of that commit with an empty build folder, gave
 SIGNOFF PASS for ``vxc_tall``; ``signoff run --release`` passed on its final database, and ``make handoff``
-built its folder from that database, with the same files as release 1.2. ``vxc`` has no sign-off on this RTL.
+built its folder from that database, with the same files as release 1.2. ``vxc`` signed off on this RTL in the
+same run (setup +21.3 ps, hold +6.1 ps, drop at SS 1.96%) but was not released.
 Its figures, from that run:
 
 .. list-table::

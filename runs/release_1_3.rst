@@ -23,12 +23,12 @@ outline, bumps, grid and constraints are those of release 1.2. Chip integration 
 ``ring_clk`` must run from the assertion of ``rst_n`` until 31 cycles of ``clk`` after its release, with a
 period of more than four and at most ten ``clk`` periods (doc/integration.rst, Clocks and resets).
 
-Release 1.3 is made for ``vxc_tall`` alone. ``vxc`` has no sign-off on this RTL, as on that of release 1.2: in the
-same run it was held at its detailed route while ``vxc_tall`` signed off, and that route, begun after, was ended
-for lack of memory beside the ``--release`` run (Not run, below). Releases 1.0 (commit 594aa8e) and 1.1 (commit
-df01ba2) stand for it. ``vxc_tall`` still starts below the requirements' outline (signoff/pending,
-``outline_vxc_tall``), and the load rate stays at 0.50 point per cycle when every slot write of a tile lands in one
-hash bank (signoff/pending, ``load_rate``).
+Release 1.3 is made for ``vxc_tall`` alone. ``vxc`` was held at its detailed route while ``vxc_tall`` signed
+off, that route was ended for lack of memory beside the ``--release`` run, and ``vxc`` was then resumed in the
+same clone and signed off on this RTL (runs/signoff_twelfth.rst); it had no ``--release`` run and stays not
+ready for hand-off (parent array pin access). ``vxc_tall`` still starts below the requirements' outline
+(signoff/pending, ``outline_vxc_tall``), and the load rate stays at 0.50 point per cycle when every slot write of
+a tile lands in one hash bank (signoff/pending, ``load_rate``).
 
 Verdicts
 --------
@@ -46,9 +46,9 @@ Verdicts
        faults
    * - ``make signoff``'s corner runs of ``vxc_tall``, ``--only power,ir`` at TT, SS and FF
      - PARTIAL (groups left out by ``--only``); power and ir passed at each corner
-   * - ``make signoff``, ``vxc``
-     - no verdict: its detailed route began at 05:32 and was ended at 05:54 for lack of memory
-       (runs/signoff_twelfth.rst)
+   * - ``make signoff``, ``vxc``: ended at its detailed route for lack of memory; resumed with ``make LEVEL=vxc
+       signoff-level`` in the same clone, ``signoff run signoff/vxc.toml --record -j 12``
+     - **SIGNOFF PASS**, 28 passed (runs/signoff_twelfth.rst); no ``--release`` run
 
 The ``--release`` run named no item as open and left no group out (its report: ``release`` true, nothing under
 ``not_run``). It ran every group of the main run, and ``record`` as well, which compared the figures with the rows
@@ -158,8 +158,7 @@ Not run
 
 * CI was not run in this clone. ``.ci/run`` in a second fresh clone of caee60a passed in 1,676 s
   (runs/signoff_twelfth.rst).
-* ``vxc``: no detailed route, ECO, final database or sign-off on this RTL (runs/signoff_twelfth.rst).
-  Its drop at SS against the power window's 2.0% is therefore not measured on the RTL of releases 1.2 and 1.3.
+* ``vxc``: no ``--release`` run and no hand-off (runs/signoff_twelfth.rst).
 * The DRC deck ran on the 94 windows that sign-off draws, not on the whole die.
 * ASAP7 has no LVS deck: LVS traced the GDS's metal and vias to the cells' pins and extracted no device.
 * Timing at TT, and timing models of the ``shift`` mode, were not made for the hand-off.

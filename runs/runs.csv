@@ -48,3 +48,4 @@ groute,0.0111,0.0,0.0101,0,,,load_rate_place.rst
 final,0.0239,0,0.0050,0,0,8531,signoff_tenth.rst
 final,0.0239,0,0.0050,0,0,8531,signoff_eleventh.rst
 final,0.0143,0,0.0094,0,0,8537,signoff_twelfth.rst
+final,0.0213,0,0.0061,0,0,8502,signoff_twelfth.rst

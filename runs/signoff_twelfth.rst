@@ -13,8 +13,10 @@ it, so none is kept.
 
 Result: ``vxc_tall`` gave SIGNOFF PASS, 28 groups passed, and every project check and corner run passed;
 ``signoff run --release`` on its final database and ``make handoff`` follow in runs/release_1_3.rst. ``vxc``
-has no verdict: it was held at its detailed route while ``vxc_tall`` routed, took its ECO and signed off, and
-its detailed route, begun after that, was ended for lack of memory beside the ``--release`` run (vxc, below).
+was held at its detailed route while ``vxc_tall`` routed, took its ECO and signed off; its detailed route,
+begun after that, was ended for lack of memory beside the ``--release`` run, and ``vxc`` was then resumed in
+the same clone from its global-route database: its ECO ended in one pass with no pin over the slew limit, and
+it gave SIGNOFF PASS, 28 groups passed (vxc, below). No ``--release`` run or hand-off of ``vxc`` was made.
 
 Stages
 ------
@@ -39,19 +41,20 @@ Stages
      - to 03:24: -27.2 ps before, +10.4 ps after (16 buffers, 60 resized, TNS 0), hold +10.0 ps (78 buffers)
      - to 03:26: -28.1 ps before, +9.8 ps after (12 buffers, 38 resized, TNS 0), hold +10.0 ps (162 buffers)
    * - detailed route (one level at a time)
-     - 05:32 to 05:54, after ``vxc_tall``'s sign-off; ended from outside at 50% of its first iteration (below)
+     - 05:32 to 05:54, ended from outside at 50% of its first iteration; resumed 06:10 to 06:47, 0 violations
+       (below)
      - 03:26 to 04:06, 0 violations, 367,630 um, 599,599 vias, peak 27.5 GB
    * - ECO, ``shift`` and functional sessions
-     - not reached
+     - 06:47 to 07:35, one pass (below)
      - ``shift`` to 04:09, functional 04:09 to 04:50, one pass (below)
    * - final, GDS, views
-     - not reached
+     - 07:35 to 07:40
      - 04:50 to 04:56; final database sha256 beba1921eddb594c...
    * - ``signoff run --record -j 12``
-     - not reached
+     - 07:40 to 08:06, SIGNOFF PASS
      - 04:56 to 05:18 (1,301 s), SIGNOFF PASS
    * - corner runs (``--only power,ir`` at TT, SS and FF) and the project's checks
-     - not reached
+     - from 08:06 (below)
      - 05:18 to 05:31, all passed
 
 The two levels' waits for ``build/route.lock`` were ordered from outside the flow: the lock was held until both
@@ -159,14 +162,57 @@ vxc
 ---
 
 Up to its global route ``vxc`` read as in the eleventh run: its global routes +10.4 ps after their repair,
-against +11.8 ps there. Its detailed route waited for the lock until ``vxc_tall`` had
-signed off and began at 05:32, beside the ``--release`` run of ``vxc_tall``. A watch on the machine's memory,
-set for that pairing, ended it at 05:54, when less than 5 GB was left (the router at 26.0 GB, 50% of its first
-iteration with 2,623 violations), so that the release run went on; ``vxc``'s make then failed, and so did
-``make signoff``, with status 2. Its detailed route (about 65 minutes in the eleventh run), its ECO (two passes
-of about 75 minutes there, the second not ended) and its sign-off would not have fitted in this session beside
-the release of ``vxc_tall`` in any case. So ``vxc`` has no final database, sign-off, drop or power on this RTL,
-and its rows in runs/signoff.csv are those of release 1.0.
+against +11.8 ps there. Its detailed route waited for the lock until ``vxc_tall`` had signed off and began at
+05:32, beside the ``--release`` run of ``vxc_tall``. A watch on the machine's memory, set for that pairing, ended
+it at 05:54, when less than 5 GB was left (the router at 26.0 GB, 50% of its first iteration), so that the
+release run went on; ``vxc``'s make then failed, and so did ``make signoff``, with status 2.
+
+After the release run and the hand-off, ``make LEVEL=vxc signoff-level`` in the same clone, with the same
+empty-HOME environment, resumed ``vxc`` at 06:10 from its global-route database, whose stamps were unchanged:
+
+.. code-block:: text
+
+   detailed route   06:10 to 06:47, 0 violations, 366,745 um, 596,757 vias, peak 26.4 GB
+   ECO shift        to 06:49: hold +5.4 ps on the routed wires, 56 hold buffers
+   ECO functional   06:49 to 07:35; on the routed wires:
+                    slew violations 38, capacitance violations 0, setup slack 22.1 ps, hold slack -9.9 ps
+                    43 nets over 70% of the slew limit
+                    pass 1: sized 43, 8 and 8 drivers; place2409 (BUFx24 at SLVT) and reset_tree_source
+                    (BUFx16f at SLVT) have no larger drive; 23 loads of net3221 moved to a BUFx12f at
+                    (23.25, 97.16) um; 5 hold buffers; 58,767 nets routed again; on that route's extraction:
+                    slew violations 0, capacitance violations 0, setup slack 21.3 ps, hold slack 7.8 ps
+                    worst slew 284.7 ps at _065431_/B, limit 320.0 ps, 0 pins over
+   final, GDS, views  07:35 to 07:40
+   signoff run signoff/vxc.toml --record -j 12   from 07:40
+
+``signoff run signoff/vxc.toml --record -j 12`` (07:40 to 08:06):
+
+.. code-block:: text
+
+   SIGNOFF PASS vxc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   setup  +21.3 ps SS func   u_hasher.queue_bank[1][0]_reg to u_hasher.g_bank[3].u_bank.u_macro
+   hold   +6.1 ps (the smallest over the corners and modes); at FF +8.0 ps, pt_tdata[43] to
+          u_point_in.skid_point[43]_reg/D
+   shift setup +614.6 ps
+   power in the window at SS 86.79 mW; static drop at SS 1.96% (VDD), 1.87% (VSS), goal 2.0% passed
+   58,283 placed cells, 54.9% utilization, wire 366,701 um, 596,729 vias, 0 router and DRC violations
+   load rate random_01 0.817, load_scatter 1.0, one bank 0.513; mutants 90% and 95% in control logic
+
+The ``--record`` wrote the 20 rows of ``vxc`` into runs/signoff.csv, in place of those of release 1.0. The
+corner runs and the project's checks of ``vxc`` follow the sign-off in the same make (08:06 to 08:21), all passed:
+
+.. code-block:: text
+
+   scan_shift       pass   SCAN PASS: 6949 of 6949 scan flops on the chains
+   reset            pass   RTL and netlist
+   clock_insertion  pass   all sinks 6744, mean 289.1 ps, largest 311.8 ps, limit 350 ps
+   slvt             pass   858 of 58283 instances, 1.5% (limit 32%)
+   floorplan        pass   core 236.358 x 157.680 um, 13 macros, 53.9% on the placed database
+   corner  power in the window  drop VDD  drop VSS   (power and ir passed at each)
+   TT      91.42 mW             1.68%     1.54%
+   SS      86.79 mW             1.96%     1.87%
+   FF      101.45 mW            1.54%     1.32%
 
 The eleventh run's ``vxc`` ECO left load enables of about 124 pins over the slew limit after their BUFx24
 drivers had been sized on wires that its own route then replaced (runs/signoff_eleventh.rst). One of the two
@@ -175,8 +221,8 @@ run's synthesis: a fanout limit of 40 (``set_max_fanout``) before the placement 
 found 101 fanout violations and inserted 133 BUFx2 in 102 nets, and the placed database read WNS -188.8 ps and
 TNS -10,085 ps on placement estimates, against -34.0 ps and -337 ps without it, through chains of the new
 buffers. It was stopped there and is not in the flow. The other change, a load split in the ECO that also takes
-nets whose driver has no larger drive once their slew passes 70% of the limit, is not tried; it needs a routed
-``vxc`` database.
+nets whose driver has no larger drive once their slew passes 70% of the limit, is not tried. In this run's
+``vxc`` ECO the first pass already left no pin over the limit (above), so this RTL's layout did not need it.
 
 Ring periods beside the run
 ---------------------------
@@ -207,7 +253,8 @@ synthesis 139 s, placement 1,370 s and 1,388 s).
 Not run
 -------
 
-* ``vxc``'s detailed route, ECO, final stages, sign-off, corner runs and project checks (above).
+* ``--release`` and ``make handoff`` of ``vxc``; ``vxc`` is not ready for hand-off in any case (parent array
+  pin access, signoff/pending).
 * The DRC deck ran on the 94 windows that sign-off draws, not on the whole die.
 * ASAP7 has no LVS deck: LVS traced the GDS's metal and vias to the cells' pins and extracted no device.
 * The SRAM timing views are typical only and their power is the specification's estimate, so paths through the

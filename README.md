@@ -15,11 +15,11 @@ selects the level, and each level builds into `build/LEVEL/`.
 
 | Level | Die | Starting utilization | Parent array | Status |
 |---|---|---|---|---|
-| `vxc` | 240.678 x 162.000 um | 53.0% (54.3% with the release 1.2 RTL) | turned, changed abstract | release 1.0, signed off; signed off again at commit df01ba2 within the record of release 1.0; no sign-off yet on the RTL of releases 1.2 and 1.3; not ready for hand-off (parent array pin access) |
+| `vxc` | 240.678 x 162.000 um | 53.0% (54.3% with the release 1.2 RTL) | turned, changed abstract | release 1.0, signed off; signed off again at commit df01ba2 within the record of release 1.0; signed off on the release 1.3 RTL at commit caee60a (twelfth run), no `--release` run; not ready for hand-off (parent array pin access) |
 | `vxc_tall` | 254.610 x 171.180 um | 48.4% (requirements: 53%) | standing in MX, kit's abstract | **release 1.3**, commit caee60a: signed off, `--release` passed, handed off; the level that chip integration takes (release 1.2: commit 1e4f296; release 1.1: commit df01ba2) |
 
 Release 1.2 changes the RTL for the load rate alone, and release 1.3 the status handshake of the clock crossing
-alone; both are made for `vxc_tall`, and `vxc` has no sign-off on their RTL yet (Release 1.2 and Release 1.3
+alone; both are made for `vxc_tall`; `vxc` signs off on the release 1.3 RTL but is not released (Release 1.3
 below). The status above is that of the release commits.
 
 ![routed layout](doc/vxc_layout.png)
@@ -190,10 +190,12 @@ drop passed at TT, SS and FF. `signoff run signoff/vxc_tall.toml --release -j 8`
 folder, 45 files, from the signed-off database; the manifest names commit caee60a and a clean tree. Ports,
 pins, outline, bumps, grid and constraints are those of release 1.2.
 
-`vxc` has no sign-off on this RTL either. In the same run it was held at its detailed route while `vxc_tall`
-routed, took its ECO and signed off, and the detailed route begun after that was ended for lack of memory beside
-the `--release` run of `vxc_tall`; its ECO's slew problem of release 1.2 (below) is not mended. Releases 1.0
-(commit 594aa8e) and 1.1 (commit df01ba2) stand for `vxc`.
+`vxc` signs off on this RTL as well, in the same run: held at its detailed route while `vxc_tall` signed off,
+and resumed in the same clone after the release run, its ECO ended in one pass with no pin over the slew limit
+(worst 284.7 ps), and `signoff run signoff/vxc.toml --record` gave **SIGNOFF PASS**, 28 groups passed: setup
++21.3 ps at SS, hold +6.1 ps, static drop at SS 1.96% (VDD) and 1.87% (VSS) against the goal of 2.0%, 86.79 mW
+in the window (runs/signoff_twelfth.rst). No `--release` run or hand-off of `vxc` was made, and it stays not
+ready for hand-off (parent array pin access).
 
 ## Targets
 
@@ -282,13 +284,12 @@ the mended status crossing anew and signed it off, `--release` passed and its ha
 
 Open:
 
-- **`vxc` on the RTL of releases 1.2 and 1.3.** No sign-off yet. In the eleventh run its ECO left load enables of
-  about 124 pins over the slew limit behind BUFx24 drivers on the new route (Release 1.2 above;
-  runs/signoff_eleventh.rst); in the twelfth run its detailed route was ended for lack of memory beside the release
-  run. A fanout limit of 40 at the placement stage, tried on its placement, read -188.8 ps against -34.0 ps on
-  placement estimates and is not in the flow; a load split in the ECO at 70% of the slew limit is not tried
-  (runs/signoff_twelfth.rst). Its drop at SS against the power window's 2.0% (1.96% in release 1.0) is not measured
-  on this RTL.
+- **`vxc` on the RTL of release 1.3.** Signed off in the twelfth run, its ECO in one pass, but with no
+  `--release` run or hand-off. In the eleventh run its ECO had left load enables of about 124 pins over the slew
+  limit behind BUFx24 drivers (runs/signoff_eleventh.rst); the flow did not change, so the layout of another RTL
+  can meet that again. A fanout limit of 40 at the placement stage, tried on its placement, read -188.8 ps
+  against -34.0 ps on placement estimates and is not in the flow; a load split in the ECO at 70% of the slew
+  limit is not tried (runs/signoff_twelfth.rst). Its drop at SS is 1.96% against the power window's 2.0%.
 - **Setup margin.** Release 1.3 closes setup of `vxc_tall` at SS with +14.3 ps, on the write queue's drain into
   hash bank 0's write data (release 1.2: +23.9 ps, a hash bank's read into the select stage; release 1.1: +3.3 ps);
   the SRAM's timing view on that path is typical only.
@@ -327,7 +328,7 @@ Open:
   The SRAM timing views are typical only and their power is the specification's estimate, so paths through the
   SRAMs and every power and drop figure are estimates. The SS and FF parasitics come from the kit's single RC
   model.
-- VDD's drop of `vxc` at SS is close to the power window's goal (1.96% against 2.0% in the sixth run).
+- VDD's drop of `vxc` at SS is close to the power window's goal (1.96% against 2.0% in the sixth and twelfth runs).
 - The release was signed off on the changed abstract of the parent array. `make parent-trial` on the same database,
   on the kit's abstract with either landing via, passes `macros`, `lvs` and `drc` and fails `routing` (178 or 267
   M4 shorts into the macro's obstruction, and other M4 rules; runs/release_1_0.rst).
