@@ -200,8 +200,8 @@ ready for hand-off (parent array pin access).
 ## Targets
 
 `vxc`: the sixth sign-off run (release 1.0, commit 594aa8e) and its corner runs; the ninth run rebuilt `vxc` at
-commit df01ba2 and held each recorded figure within 2% of these (runs/signoff_ninth.rst). `vxc` has no sign-off
-on the RTL of releases 1.2 and 1.3. `vxc_tall`: the twelfth sign-off run (release 1.3, commit caee60a) and its
+commit df01ba2 and held each recorded figure within 2% of these (runs/signoff_ninth.rst). `vxc` signed off
+on the release 1.3 RTL in the twelfth run (Release 1.3 above). `vxc_tall`: the twelfth sign-off run (release 1.3, commit caee60a) and its
 corner runs (runs/release_1_3.rst).
 
 | Item | Target | `vxc` (sixth run) | `vxc_tall` (twelfth run) |
